@@ -50,7 +50,9 @@ module snipe_tx_schedule (
   localparam logic [3:0] SKP = 4'd7;
   localparam logic [3:0] CONTROL_SKP = 4'd8;
 
-  logic [2:0]  pattern_q [16];
+  // A packed array: as an unpacked one, synthesis mapped it as a memory with
+  // two 24-bit words, whose bits the rtl check could not pair with the RTL's.
+  logic [15:0][2:0] pattern_q;
   logic [15:0] sds_due_q;
   logic [15:0] eios_sent_q;
   logic [15:0] margin_due_q;
