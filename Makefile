@@ -36,7 +36,7 @@ STAMP_pdn := $(STAMP_floorplan)-$(call hash,flow/pdn.tcl)
 STAMP_scan := $(STAMP_pdn)-$(call hash,flow/scan.tcl flow/scan_lib.tcl)
 STAMP_global := $(STAMP_scan)-$(call hash,flow/global_place.tcl flow/check_constraints.* $(SDC))
 STAMP_place := $(STAMP_global)-$(call hash,flow/place.tcl flow/report_place.tcl flow/image.py)
-STAMP_cts := $(STAMP_place)-$(call hash,flow/cts.tcl flow/clock_lib.tcl)
+STAMP_cts := $(STAMP_place)-$(call hash,flow/cts.tcl flow/clock_lib.tcl flow/hold_shift.tcl)
 STAMP_grt := $(STAMP_cts)-$(call hash,flow/global_route.tcl)
 STAMP_route := $(STAMP_grt)-$(call hash,flow/route.tcl)-$(ROUTE_CORES)
 STAMP_eco := $(STAMP_route)-$(call hash,flow/eco.tcl)
@@ -51,7 +51,7 @@ FORCE:
 # A stage that fails leaves no database behind
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn scan global-place place cts global-route route eco final gds signoff \
+.PHONY: all synth floorplan pdn scan global-place place cts global-route route eco final gds views ir-estimate signoff \
   signoff-run own-checks clock-report clock-report-demo check-floorplan check-floorplan-demo ci clean FORCE
 all: final
 
@@ -91,6 +91,7 @@ $(BUILD)/5_place.odb: $(BUILD)/place.stamp | $(BUILD)/5_1_global.odb
 cts: $(BUILD)/6_cts.odb
 $(BUILD)/6_cts.odb: $(BUILD)/cts.stamp | $(BUILD)/5_place.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/6_cts.log; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) flow/hold_shift.tcl 2>&1 | tee $(BUILD)/6_cts_shift.log; test $${PIPESTATUS[0]} -eq 0
 
 # Global route stops on overflow, so detailed routing never starts on a congested design.
 global-route: $(BUILD)/7_1_global_route.odb
@@ -126,6 +127,26 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	$(GDS_MERGE) do-klayout_tech do-klayout do-gds-merged
 	cp $(BUILD)/6_1_merged.gds $@
 	klayout -zz -rd gds=$@ -rd lyp=$(ASAP7_DIR)/KLayout/asap7.lyp -rd png=$(BUILD)/final.png -r flow/layout_image.py
+
+# Hand-off views (doc/integration.rst), from the final database: GDS, LEF
+# abstract, netlist, parasitics, the constraints, and a timing model for each
+# mode at SS and FF, each written in a session of its own.
+VIEWS := build/views
+views: $(BUILD)/final.gds $(BUILD)/final.odb flow/views.tcl
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final.gds $(VIEWS)/snipe_ltssm.gds
+	cp constraints/common.sdc $(VIEWS)/common.sdc
+	for mode in $(FLOW_MODES); do cp constraints/$$mode.sdc $(VIEWS)/snipe_ltssm_$$mode.sdc || exit 1; done
+	VIEWS_DIR=$(VIEWS) VIEW_MODE=physical VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(VIEWS)/physical.log 2>&1 || { tail -20 $(VIEWS)/physical.log; exit 1; }
+	for corner in slow fast; do for mode in $(FLOW_MODES); do \
+	  VIEWS_DIR=$(VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(VIEWS)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	ls -l $(VIEWS)
+
+# Static IR estimate of the placed database, to compare grids before routing
+ir-estimate: $(BUILD)/5_place.odb
+	$(OPENROAD) flow/ir_estimate.tcl 2>&1 | grep -v 'STA-1111\|STA-1140' | tee $(BUILD)/ir_estimate.log; test $${PIPESTATUS[0]} -eq 0
 
 # Sign-off
 # The command's own run, then the project's checks. Every check runs, and the

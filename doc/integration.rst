@@ -243,8 +243,8 @@ standard-cell power from the workload simulation.
 Hand-off views
 --------------
 
-``make views`` builds the views below in ``build/views/`` from the signed-off
-database.
+``make views`` builds the views below in ``build/views/`` from the final
+database (``flow/views.tcl``, one OpenROAD session for each mode and corner).
 
 .. list-table::
    :header-rows: 1
@@ -255,17 +255,18 @@ database.
    * - ``snipe_ltssm.gds``
      - Layout, standard cells merged, SRAM cells as the platform gives them
    * - ``snipe_ltssm.lef``
-     - Abstract with pins, obstructions on M1 to M7 outside the top's M7
-       bands, and the M7 supply pins
-   * - ``snipe_ltssm_MODE_CORNER.lib``
+     - Abstract with pins, obstructions on M1 to M7, the M7 supply pins, and
+       the top's M7 bands left open
+   * - ``snipe_ltssm_MODE_SS.lib``, ``snipe_ltssm_MODE_FF.lib``
      - Timing model for each mode (``func``, ``shift``, ``capture``) at SS
-       and FF, written one corner per session from constraints without a
-       driving cell on the clock ports, so the top does not count that
-       driver in every arc
+       and FF, written one corner and one mode per session from constraints
+       without a driving cell on the clock ports, so the top does not count
+       that driver in every arc
    * - ``snipe_ltssm.v``
      - Final netlist with scan chains
-   * - ``snipe_ltssm_CORNER.spef``
-     - Extracted parasitics for each corner
-   * - ``snipe_ltssm_MODE.sdc``
+   * - ``snipe_ltssm.spef``
+     - Extracted parasitics. The platform has one set of extraction rules,
+       so there is one file for both corners
+   * - ``snipe_ltssm_MODE.sdc``, ``common.sdc``
      - The block's constraints for ``func``, ``shift`` and ``capture``, as
        used for sign-off

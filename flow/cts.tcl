@@ -51,16 +51,63 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
-# Matched delay in the controllers
+# Port buffers
+# Sign-off wants a buffer between every clock port and what it clocks
+# (signoff-2 failed scan_clk, and the controllers' own flops on pclk and
+# seq_clk). scan_clk gets one large buffer at the core's west edge, level with
+# its pin, before the three clock muxes.
+set scan_clk_net [[$block findBTerm scan_clk] getNet]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_nets [$scan_clk_net getName]] \
+  -buffer_name scan_clk_port -net_name scan_clk_buffered
+set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+foreach iterm [$scan_clk_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    place_at [$iterm getInst] [list [[$block getCoreArea] xMin] [$port_box yMin]]
+  }
+}
+
+# Each controller's pulse counter is clocked straight from its port: one small
+# buffer among those flops takes them.
+foreach port {pclk seq_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set flops {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] isSequential]} {
+      lappend flops [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {$flops == {}} {
+    utl::error FLW 34 "no controller flops on the $port port"
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $flops \
+    -buffer_name ${port}_port -net_name ${port}_controller
+  set count [llength $flops]
+  place_at [driver_inst [[sta::sta_to_db_pin [lindex $flops 0]] getNet]] \
+    [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  puts "$port port: $count controller flops behind a buffer"
+}
+estimate_parasitics -placement
+
+# Matched delay in the controllers and the cfg clock mux
 # In capture the clock reaches the test mux through the ICG and the scan mux,
 # in func mode directly. Buffers go on the functional input of the test mux
 # only, after the branch to the ICG, until the two inputs arrive within half a
-# buffer delay of each other at the slow corner.
-foreach controller $clock_controllers {
-  set name [lindex [split $controller /] end]
-  set functional_pin [get_pins $controller/u_test_mux/u_ao22/A1]
-  set capture_pin [get_pins $controller/u_test_mux/u_ao22/B1]
-  set mux_location [[$block findInst $controller/u_test_mux/u_ao22] getLocation]
+# buffer delay of each other at the slow corner. The cfg clock mux takes
+# scan_clk behind its port buffer, so it is matched the same way.
+foreach mux [concat [lmap controller $clock_controllers {string cat $controller /u_test_mux}] u_clocks/u_cfg_mux] {
+  set name [lindex [split $mux /] end-1]
+  if {$name == "u_clocks"} {
+    set name [lindex [split $mux /] end]
+  }
+  set functional_pin [get_pins $mux/u_ao22/A1]
+  set capture_pin [get_pins $mux/u_ao22/B1]
+  set mux_location [[$block findInst $mux/u_ao22] getLocation]
   set count 0
   while {1} {
     set gap [expr {[pin_arrival $capture_pin] - [pin_arrival $functional_pin]}]
@@ -158,9 +205,11 @@ estimate_parasitics -placement
 # lane row, and the builder put repeaters on it for the estimated M5 wire.
 # They come out again, and the trunk is routed at double width and spacing,
 # which halves its resistance. The estimate does not see the rule, so it reads
-# the trunk about 10 ps late.
+# the trunk about 10 ps late. On M4 and M5, where it only jogs, double width
+# broke the deck's width rules (M5.W.3, M4.W.3) and left 18 rect-only markers
+# (route-2), so the rule keeps the normal width there.
 create_ndr -name clock_trunk \
-  -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+  -width {M4 0.024 M5 0.024 M6 0.064 M7 0.064} \
   -spacing {M4 0.072 M5 0.072 M6 0.072 M7 0.072}
 set trunk_driver ""
 foreach inst [$block getInsts] {
@@ -440,25 +489,39 @@ dict for {name iterms} $sram_taps {
 # Condition leaf
 # The builder spread the condition register over several leaves and left both
 # microcode SRAMs far from the buffer of theirs, clocked 150 ps after the
-# register. All of the register's flops and the two SRAMs get a leaf buffer of
-# their own among them, fed from the parent of the leaf that held most flops.
+# register. All of the register's flops get a leaf buffer of their own among
+# them, fed from the parent of the leaf that held most flops. With the two
+# SRAMs on that leaf as well, the net ran 67.7 ps of clock slew at TT against
+# 60 (signoff-2) and clocked the SRAMs about 60 ps late, so each SRAM clock pin
+# has a buffer beside it on the same parent net: the register and both SRAMs
+# are one branch point below one parent, each behind one buffer.
 set condition_feed [feed_net [$block findNet $condition_leaf]]
 set condition_sinks {}
+set microcode_sinks {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp $condition_register $name] || ([string match u_sequencer/* $name] && [[$inst getMaster] isBlock])} {
+  set is_register [regexp $condition_register $name]
+  set is_microcode [expr {[string match u_sequencer/* $name] && [[$inst getMaster] isBlock]}]
+  if {$is_register || $is_microcode} {
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       if {[$iterm getNet] != "NULL" && ([[$iterm getMTerm] getSigType] == "CLOCK" || $pin == "clk")} {
-        lappend condition_sinks $iterm
+        if {$is_register} {
+          lappend condition_sinks $iterm
+        } else {
+          lappend microcode_sinks $iterm
+        }
       }
     }
   }
 }
+if {[llength $microcode_sinks] != 2} {
+  utl::error FLW 35 "expected two microcode SRAM clock pins, found [llength $microcode_sinks]"
+}
 
 # The pins move in the database first, and the buffers go in after one
 # estimate, since insert_buffer stops on parasitics that the edits left stale.
-foreach iterm $condition_sinks {
+foreach iterm [concat $condition_sinks $microcode_sinks] {
   $iterm disconnect
   $iterm connect $condition_feed
 }
@@ -482,6 +545,13 @@ set count [llength $condition_sinks]
 insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins [lmap iterm $condition_sinks {sink_pin $iterm}] \
   -buffer_name condition_leaf -net_name condition_leaf
 place_at [driver_inst [[lindex $condition_sinks 0] getNet]] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+set bank 0
+foreach iterm $microcode_sinks {
+  insert_buffer -buffer_cell $sram_buffer -load_pins [list [sink_pin $iterm]] \
+    -buffer_name microcode_clock_$bank -net_name microcode_clock_$bank
+  place_at [driver_inst [$iterm getNet]] [box_center [$iterm getBBox]]
+  incr bank
+}
 
 set early 0
 foreach entry $feeds {
@@ -495,6 +565,10 @@ estimate_parasitics -placement
 
 puts [format "Condition leaf: %d sinks, %.1f to %.1f ps" $count \
   {*}[lrange [arrival_spread [lmap iterm $condition_sinks {sink_pin $iterm}]] 1 2]]
+foreach iterm $microcode_sinks {
+  puts [format "%s on %s, %.1f ps" [get_full_name [sink_pin $iterm]] [[$iterm getNet] getName] \
+    [pin_arrival [sink_pin $iterm]]]
+}
 foreach entry $feeds {
   lassign $entry iterms feed
   foreach iterm $iterms {
@@ -517,4 +591,4 @@ detailed_placement
 check_placement -verbose
 
 global_connect
-write_db $build/6_cts.odb
+write_db $build/6_cts_func.odb

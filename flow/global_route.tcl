@@ -34,9 +34,11 @@ utl::teeFileEnd
 
 # Repair at global route
 # Only what the wires broke is repaired, and the new cells get incremental routes.
+# On route-2 sign-off read func setup 12.5 ps worse than this estimate had
+# left it, and one slew 2% over its limit, hence the margins.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 20
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/7_route_congestion_repair.rpt

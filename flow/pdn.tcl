@@ -14,7 +14,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 carries the current from the M7 pins across each band: at a pitch of
+# 5.4 um the east deskew SRAM read 4.55% of static drop at sign-off
+# (signoff-2). With the pitch halved, OpenROAD's analysis of the placed
+# database with the sign-off's SRAM powers and 10% input activity read 0.90%
+# where the 5.4 um grid read 1.61% (runs/cts_3.rst).
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 
 # M7 straps stay in the block's two thirds of each band period, one VDD and one
 # VSS strap centered 4.8 and 8.0 um into the period. Offsets count from the core edge.
@@ -34,8 +39,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # SRAMs
 # Their supplies are horizontal M4 straps. M5 straps across each SRAM pick
 # them up and meet the M6 mesh.
+# The M5 pitch over the SRAMs is halved as well (1.61% against 1.70% in the
+# same analysis).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters -halo {2 2 2 2}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
