@@ -39,7 +39,7 @@ STAMP_place := $(STAMP_global)-$(call hash,flow/place.tcl flow/report_place.tcl 
 STAMP_cts := $(STAMP_place)-$(call hash,flow/cts.tcl flow/clock_lib.tcl flow/hold_shift.tcl)
 STAMP_grt := $(STAMP_cts)-$(call hash,flow/global_route.tcl)
 STAMP_route := $(STAMP_grt)-$(call hash,flow/route.tcl)-$(ROUTE_CORES)
-STAMP_eco := $(STAMP_route)-$(call hash,flow/eco.tcl)
+STAMP_eco := $(STAMP_route)-$(call hash,flow/eco.tcl flow/extract.tcl)
 STAMP_final := $(STAMP_route)-$(call hash,flow/final.tcl flow/layout_image.py)
 
 $(BUILD)/%.stamp: FORCE

@@ -583,15 +583,22 @@ instead. The measured insertion delay and skew are given in the record of the
 clock-tree run.
 
 As built, the ``pclk`` tree differs from this plan in three ways. The trunk is
-one ruled net (double width and spacing) from a ``BUFx24`` beside the test
-mux to the builder's root buffer 160 um east, with no buffer between, and the
-builder's H-tree below it has six levels. The tree and the controller cells
-are SLVT, which took the estimate from 426 to 338 ps before padding. The SRAM
-clock pins each get a ``BUFx12f`` tapped higher in their branch, which brings
-them level with their registers or up to 25 ps ahead, short of the planned
-50 ps, so the hold repair still covers the SRAM inputs. The condition
-register is held beside the microcode banks by a placement region, and its
-flops and both banks share one leaf.
+one ruled net (double spacing on M4 to M7, double width on M6 and M7, where
+it runs; M4 and M5 keep the normal width, since the deck allows only discrete
+widths there) from a ``BUFx24`` beside the test mux to the builder's root
+buffer 160 um east, with no buffer between, and the builder's H-tree below it
+has six levels. The tree and the controller cells are SLVT. The SRAM clock
+pins each get a ``BUFx12f`` tapped higher in their branch, which brings them
+level with their registers or up to 27 ps ahead, short of the planned 50 ps,
+so the hold repair still covers the SRAM inputs. The condition register is
+held beside the microcode banks by a placement region and has one leaf
+buffer of its own; each microcode bank has a ``BUFx12f`` beside its clock pin
+on the same parent net, so the register and both banks are one branch point
+below one net, each behind one buffer (a single leaf net carrying both banks
+broke the 60 ps clock slew limit at TT). Every clock port drives a buffer
+first: ``scan_clk`` a ``BUFx12f`` at the west edge, and each controller's own
+flops a ``BUFx4``. In capture that buffer lengthens the ``scan_clk`` branch,
+so the controllers take five matched buffers, and the cfg clock mux one.
 
 M7 share
 ~~~~~~~~
@@ -613,8 +620,10 @@ the analysis uses). The analysis takes 2 mW for each deskew SRAM, 3 mW for
 each microcode SRAM and 1.5 mW for the results SRAM, 39.5 mW in all, with the
 standard-cell power from the workload run. The deskew row is the hot spot,
 with 32 mW (about 46 mA) in a strip 16.8 um high. The grid has M1 and M2
-rails, M5 and M6 straps, macro grids from the SRAMs' M4 straps and M7 straps
-as the supply pins. The block is flat, so the 3% is its own limit. Its
+rails, M5 straps every 5.4 um and M6 straps every 2.7 um, macro grids with
+M5 straps every 1.08 um over the SRAMs' M4 straps, and M7 straps as the
+supply pins. The M6 pitch was halved after the first routed layout read
+4.55% at the east deskew SRAM (runs/cts_3.rst). The block is flat, so the 3% is its own limit. Its
 measured drop is given by the sign-off run, and the integration notes pass it
 on for the top-level budget.
 
@@ -835,6 +844,19 @@ The project's scripts cover what the sign-off command does not measure:
        functional and capture modes, at every corner
 
 The measured figures are given in the run records and in the README.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f7385d2, the last change under ``rtl/`` (the
+transmit pattern register as a packed array, which the rtl check needed). At
+that commit ``signoff run --only lock,design,bench,coverage,mutants`` passes:
+the bench's 18 runs, 99.19% of lines and 98.40% of branches covered, and 30
+of 30 mutants and 20 of 20 in control logic caught. The rtl check passes on
+the synthesized netlist and on the final one of route-3 (signoff-3). A later
+change to the RTL needs a reason from a report, a review or a failing test,
+given in its commit message and run record, and the outline of 229.50 x
+114.75 um (die) that the 54% starting utilization gave stays as it is.
 
 References
 ----------

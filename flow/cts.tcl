@@ -192,8 +192,14 @@ foreach inst [$block getInsts] {
 # controller cells at the west edge and stay unbuffered, which takes two
 # buffer levels off both modes alike.
 puts "Tree nets: $tree_nets"
+# The builder clustered pclk's 12,556 registers into 588 leaves of about 21
+# over six H-tree levels, and the routed mean came out 363 ps at SS (route-3),
+# over the window with no padding at all. A trial with clusters of up to 40
+# within 60 um gave 314 leaves and five levels, but an estimate of 380.1 ps
+# against 371.6, since each leaf carried twice the load, so the builder keeps
+# its own clustering.
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_SL \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 foreach inst $held_cells {
   $inst setPlacementStatus PLACED
 }
@@ -268,16 +274,23 @@ puts [format "pclk trunk %s: %d repeaters taken out, %.1f um, %.1f fF of pins, %
 estimate_parasitics -placement
 
 # Root padding
-# A tree whose mean arrival at SS lies below the window gets buffers on its
-# root net, right after the mux, which delays func and capture alike.
-set window_low 325.0
+# A tree whose mean arrival at SS lies below its floor gets buffers on its
+# root net, right after the mux, which delays func and capture alike. The
+# estimate here (clock wires at M5's RC, before the SRAM taps and repairs)
+# read the func means at SS later than the routed, extracted tree of route-3
+# did: by 8.6 ps for pclk (the Elmore figure of the trunk rule above was
+# 31.6), 6.9 for seq_clk and -8.9 for cfg_clk. Each floor is a routed mean of
+# 333 ps plus that offset, so that capture, which came out 4 to 7 ps below
+# func, stays above 320.
+set routed_target 333.0
+set routed_offset [dict create pclk 8.6 seq_clk 6.9 cfg_clk -8.9]
 dict for {clock root} $roots {
   set spread [arrival_spread [domain_clock_pins $clock]]
   set count 0
   if {$spread == {}} {
     utl::error FLW 30 "no register arrivals in the $clock domain"
   }
-  set floor [expr {$clock == "pclk" ? $window_low + $trunk_gain : $window_low}]
+  set floor [expr {$routed_target + [dict get $routed_offset $clock]}]
   while {[lindex $spread 0] < $floor && $count < 20} {
     incr count
     set root_pin [sta::sta_to_db_pin [get_pins $root]]

@@ -9,13 +9,8 @@ load_timing func
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
-# The technology LEF gives the cuts no resistance, so extraction takes the
-# platform's via values (setRC.tcl, in ohms here).
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source flow/extract.tcl
+extract_routed $build/7_eco_before.spef
 
 set block [ord::get_db_block]
 
@@ -37,7 +32,7 @@ repair_design -slew_margin 20 -cap_margin 20
 # Setup and hold in the functional mode
 # Sign-off read 24 ps more setup loss than this session's extraction on the
 # first routed layout, hence the margin.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $build/7_eco_before.spef
 repair_timing -setup -repair_tns 100 -setup_margin 20
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 

@@ -114,7 +114,7 @@ proc snap {value grid} {
 }
 
 # West region
-# Bank 1 sits in the south-west corner and bank 0 on top of it, both mirrored
+# Bank 1 sits in the south-west corner and bank 0 above it, both mirrored
 # so their pins face east. Bank 0's read data then leaves next to bank 1's
 # address pins, which shortens the sequencer loop.
 set bank0 [lindex $microcode_rams 0 1]
@@ -122,8 +122,8 @@ set bank1 [lindex $microcode_rams 1 1]
 set bank_width [expr {[[$bank0 getMaster] getWidth] / double($dbu)}]
 set bank_height [expr {[[$bank0 getMaster] getHeight] / double($dbu)}]
 place_at $bank1 $core_x0 $core_y0 MY
-place_at $bank0 $core_x0 [expr {$core_y0 + $bank_height}] MY
-set stack_top [expr {$core_y0 + 2 * $bank_height}]
+place_at $bank0 $core_x0 [expr {$core_y0 + $bank_height + $bank_gap}] MY
+set stack_top [expr {$core_y0 + 2 * $bank_height + $bank_gap}]
 
 # The results SRAM faces the banks across the sequencer channel.
 set channel [expr {max($sequencer_channel_min, $sequencer_area / ($target_utilization * 2 * $bank_height))}]

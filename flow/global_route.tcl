@@ -35,10 +35,13 @@ utl::teeFileEnd
 # Repair at global route
 # Only what the wires broke is repaired, and the new cells get incremental routes.
 # On route-2 sign-off read func setup 12.5 ps worse than this estimate had
-# left it, and one slew 2% over its limit, hence the margins.
+# left it, and one slew 2% over its limit, hence the margins. On route-3, with
+# a setup margin of 20 ps here, sign-off still read -9.2 ps on a register read
+# path that crosses the lane row (u_regs lane_offset to reg_rdata), so the
+# setup margin is 40 ps; 85 endpoints were under 20 ps.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin 20
+repair_timing -setup -repair_tns 100 -setup_margin 40
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/7_route_congestion_repair.rpt

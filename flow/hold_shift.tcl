@@ -23,11 +23,33 @@ report_worst_slack -min
 report_tns -min
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 detailed_placement
-check_placement -verbose
 estimate_parasitics -placement
 puts "Shift mode after repair"
 report_worst_slack -min
 report_tns -min
+
+# scan_in paths
+# With the margin of 15 ps, one scan_in path still missed by 3.8 ps at FF in
+# sign-off (signoff-3), after the later stages' changes. A margin of 30 ps for
+# every path asked for 9,257 buffers (12,184 scan paths lie within it), so
+# only the paths from the scan_in ports get the larger margin: this session
+# drops the hold checks of every other start point before the second pass.
+# The exceptions stay in this session; the database does not keep them.
+set other_inputs {}
+foreach port [all_inputs] {
+  if {![string match scan_in* [get_full_name $port]]} {
+    lappend other_inputs $port
+  }
+}
+set_false_path -hold -from [all_registers]
+set_false_path -hold -from $other_inputs
+puts "scan_in paths before their repair"
+report_worst_slack -min
+repair_timing -hold -hold_margin 35 -max_buffer_percent 1
+detailed_placement
+puts "scan_in paths after their repair"
+report_worst_slack -min
+check_placement -verbose
 
 global_connect
 write_db $build/6_cts.odb

@@ -6,8 +6,8 @@ set build $::env(BUILD_DIR)
 set ::clock_tree_built 1
 read_db $build/final.odb
 load_timing func
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source flow/extract.tcl
+extract_routed $build/final.spef
 
 utl::teeFileBegin $build/final_report.rpt
 report_worst_slack -max

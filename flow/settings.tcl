@@ -28,6 +28,11 @@ set sequencer_channel_min 10.0
 set macro_y_grid 2.16
 set site_width 0.054
 
+# The microcode banks stack with one grid step between them. Abutted, bank 0's
+# lowest read-data pin sat at bank 1's top edge, and the router left an M4
+# spacing marker there in route-2 and route-3.
+set bank_gap 2.16
+
 # The top level keeps one vertical M7 band of 50 tracks in every 150
 set m7_pitch 0.064
 set m7_band_period 9.6

@@ -24,16 +24,13 @@ foreach lib [corner_libs $corner] {
 source $platform_dir/setRC.tcl
 
 # Parasitics as in the final report: the platform's one set of extraction
-# rules, with its via resistances (the technology LEF gives the cuts none)
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-
+# rules, with its via resistances, read back into the timer
+source flow/extract.tcl
 set mode $::env(VIEW_MODE)
+extract_routed $out/snipe_ltssm_$mode.$corner.spef
+
 if {$mode == "physical"} {
-  write_spef $out/snipe_ltssm.spef
+  file rename -force $out/snipe_ltssm_$mode.$corner.spef $out/snipe_ltssm.spef
   write_verilog $out/snipe_ltssm.v
   # The top's M7 bands are routing obstructions inside the block only
   # (flow/floorplan.tcl): the abstract leaves them open.

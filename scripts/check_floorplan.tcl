@@ -124,7 +124,9 @@ foreach entry $deskew {
 if {[llength $banks] == 2 && $results_ram != ""} {
   set box0 [[lindex $banks 0 1] getBBox]
   set box1 [[lindex $banks 1 1] getBBox]
-  set stacked [expr {[$box0 xMin] == [$box1 xMin] && ([$box0 yMin] == [$box1 yMax] || [$box1 yMin] == [$box0 yMax])}]
+  # One above the other, $bank_gap apart (flow/settings.tcl)
+  set gap [expr {round($bank_gap * [$block getDbUnitsPerMicron])}]
+  set stacked [expr {[$box0 xMin] == [$box1 xMin] && ([$box0 yMin] == [$box1 yMax] + $gap || [$box1 yMin] == [$box0 yMax] + $gap)}]
   set sides "[pin_side [lindex $banks 0 1]] [pin_side [lindex $banks 1 1]]"
   result [expr {$stacked && [$box0 xMax] < $lane_x0 && $sides == "east east"}] microcode \
     "stacked [expr {$stacked ? "yes" : "no"}], pins $sides"

@@ -13,6 +13,26 @@ if {![file exists $database]} {
 
 # One corner a session, so every arrival is that corner's
 read_db $database
+
+# A routed database is extracted once, in a session of its own
+# (CLOCK_MODE = extract), and every other session reads that SPEF.
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] != "NULL"} {
+    set routed 1
+    break
+  }
+}
+set spef $::env(CLOCK_OUT)/routed.spef
+if {$mode == "extract"} {
+  if {$routed} {
+    source flow/extract.tcl
+    extract_routed $spef 0
+  }
+  puts "EXTRACTED $routed"
+  exit 0
+}
 define_corners $corner
 # The same releases of the cell views as the flow's timing
 foreach {pattern release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
@@ -33,18 +53,13 @@ read_sdc constraints/$mode.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# A routed database is extracted, a placed one estimated
-set block [ord::get_db_block]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] != "NULL"} {
-    set routed 1
-    break
-  }
-}
+# A routed database takes the extracted parasitics, a placed one the estimate
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  if {![file exists $spef]} {
+    puts "ERROR $spef is missing"
+    exit 1
+  }
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
