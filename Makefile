@@ -40,7 +40,7 @@ STAMP_cts := $(STAMP_place)-$(call hash,flow/cts.tcl flow/clock_lib.tcl flow/hol
 STAMP_grt := $(STAMP_cts)-$(call hash,flow/global_route.tcl)
 STAMP_route := $(STAMP_grt)-$(call hash,flow/route.tcl)-$(ROUTE_CORES)
 STAMP_eco := $(STAMP_route)-$(call hash,flow/eco.tcl flow/extract.tcl)
-STAMP_final := $(STAMP_route)-$(call hash,flow/final.tcl flow/layout_image.py)
+STAMP_final := $(STAMP_eco)-$(call hash,flow/final.tcl flow/layout_image.py)
 
 $(BUILD)/%.stamp: FORCE
 	@mkdir -p $(BUILD)
@@ -102,12 +102,11 @@ route: $(BUILD)/7_route.odb
 $(BUILD)/7_route.odb: $(BUILD)/route.stamp | $(BUILD)/7_1_global_route.odb
 	openroad -no_init -exit -threads $(ROUTE_CORES) flow/route.tcl 2>&1 | tee $(BUILD)/7_route.log; test $${PIPESTATUS[0]} -eq 0
 
-# Repairs from extracted parasitics on the routed database, rerouted
-# incrementally. Its detailed route stops on broken connectivity (route-2), so
-# final still reads the routed database and this stage stands apart.
+# Setup ECO on the routed database from its extracted parasitics: threshold
+# swaps between flavors of one footprint, so no cell moves and no wire changes.
 eco: $(BUILD)/7_eco.odb
 $(BUILD)/7_eco.odb: $(BUILD)/eco.stamp | $(BUILD)/7_route.odb
-	openroad -no_init -exit -threads $(ROUTE_CORES) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco.log; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco.log; test $${PIPESTATUS[0]} -eq 0
 
 # GDS by the flow's KLayout merge. The SRAMs have no layout, and placement
 # repair takes some SLVT buffers, so that library joins the merge.
@@ -118,7 +117,7 @@ final: $(BUILD)/final.gds $(BUILD)/final_report.rpt
 $(BUILD)/final_report.rpt: $(BUILD)/final.odb flow/report_final.tcl
 	$(OPENROAD) flow/report_final.tcl > $(BUILD)/final_report.log 2>&1 || { tail -20 $(BUILD)/final_report.log; exit 1; }
 
-$(BUILD)/final.odb: $(BUILD)/final.stamp | $(BUILD)/7_route.odb
+$(BUILD)/final.odb: $(BUILD)/final.stamp | $(BUILD)/7_eco.odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log; test $${PIPESTATUS[0]} -eq 0
 
 gds: $(BUILD)/final.gds

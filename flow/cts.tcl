@@ -291,7 +291,15 @@ dict for {clock root} $roots {
     utl::error FLW 30 "no register arrivals in the $clock domain"
   }
   set floor [expr {$routed_target + [dict get $routed_offset $clock]}]
+  # A pad buffer moves the mean by about 16 ps, so the last one goes in only
+  # if it brings the mean nearer the floor (a second seq_clk pad once took it
+  # 16 ps past).
+  set step 16.0
   while {[lindex $spread 0] < $floor && $count < 20} {
+    if {[lindex $spread 0] + $step - $floor > $floor - [lindex $spread 0]} {
+      break
+    }
+    set before [lindex $spread 0]
     incr count
     set root_pin [sta::sta_to_db_pin [get_pins $root]]
     insert_buffer -buffer_cell $pad_cell -net [get_nets [[$root_pin getNet] getName]] \
@@ -303,9 +311,10 @@ dict for {clock root} $roots {
     }
     estimate_parasitics -placement
     set spread [arrival_spread [domain_clock_pins $clock]]
+    set step [expr {[lindex $spread 0] - $before}]
   }
-  puts [format "%s tree: %d pad buffers, mean %.1f ps, min %.1f, max %.1f, %d registers" \
-    $clock $count {*}$spread]
+  puts [format "%s tree: %d pad buffers, mean %.1f ps, min %.1f, max %.1f, %d registers (floor %.1f)" \
+    $clock $count {*}$spread $floor]
 }
 
 # SRAMs back on the register tree

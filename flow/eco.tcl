@@ -1,88 +1,108 @@
-# Repairs on the routed database from extracted parasitics, then an incremental route
+# Setup ECO on the routed database: threshold-voltage swaps only
+# Each ASAP7 cell has the same footprint, pins and metal in its L, R and SL
+# flavors (their LEF geometry is identical), so a swap between flavors changes
+# neither placement nor wiring, only the GDS's implant layers. Cells on paths
+# within the margin of a setup miss at SS go to SL, provided the pin's hold
+# slack at FF allows it; the routed wires stay as they are.
+# An earlier version repaired with new buffers and rerouted incrementally; its
+# detailed route stopped with broken connectivity on route-2.
 source flow/settings.tcl
 source flow/timing.tcl
+source flow/extract.tcl
 
 set build $::env(BUILD_DIR)
 set ::clock_tree_built 1
 read_db $build/7_route.odb
 load_timing func
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
-
-source flow/extract.tcl
-extract_routed $build/7_eco_before.spef
+extract_routed $build/7_eco.spef
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 
-# What each instance was, to find what the repairs touched
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Setup margin over the sign-off figure (ps), and hold slack that a swapped
+# cell's pins must keep at FF. Sign-off read setup 0 to 12 ps worse than
+# the flow's extraction on earlier layouts.
+set setup_margin 15.0
+set hold_floor 10.0
+
+proc worst {kind} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
 }
 
-global_route -start_incremental
-
-# Electrical repair
-# The resizer cannot use extracted parasitics for its own nets (EST-0027), so
-# slew and capacitance are repaired on the placement estimate, with the margin
-# by which the routed slew of a few high-fanout nets came out over it.
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-
-# Setup and hold in the functional mode
-# Sign-off read 24 ps more setup loss than this session's extraction on the
-# first routed layout, hence the margin.
-extract_routed $build/7_eco_before.spef
-repair_timing -setup -repair_tns 100 -setup_margin 20
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-
-# Hold in shift mode
-# Every flop runs on scan_clk here, so data paths between the functional
-# domains get a hold check that no functional session sees (flow/hold_shift.tcl
-# repairs them after the tree). The shift SDC cannot be read over the
-# functional one (its port delays have reference pins), so only the mode's
-# case analysis changes.
-set_case_analysis 1 [get_ports {test_mode scan_en}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-
-# Legalize only what changed
-set touched_nets {}
+# Where each instance stands, to prove afterwards that nothing moved
+set places [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] == $now} {
-    if {[$inst getPlacementStatus] == "PLACED"} {
-      $inst setPlacementStatus LOCKED
+  dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+
+set setup_before [worst max]
+set hold_before [worst min]
+puts [format "before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+proc faster_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> base flavor]} {
+    return [[ord::get_db] findMaster ${base}SL]
+  }
+  return NULL
+}
+
+# Each round takes every L or R cell whose output lies on a path within the
+# margin (its worst setup slack at SS) and keeps its hold slack at FF above
+# the floor, and swaps it to SL.
+set swapped 0
+for {set round 1} {$round <= 6 && [worst max] < $setup_margin} {incr round} {
+  set this_round 0
+  foreach inst [$block getInsts] {
+    set master [faster_master $inst]
+    if {$master == "NULL"} {
+      continue
     }
-  } else {
+    set take 0
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        lappend touched_nets [$iterm getNet]
+      if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {$setup < $setup_margin && $hold >= $hold_floor} {
+          set take 1
+        }
       }
     }
+    if {$take} {
+      $inst swapMaster $master
+      incr this_round
+    }
+  }
+  incr swapped $this_round
+  puts [format "round %d: %d cells to SL, setup %.1f ps, hold %.1f ps" \
+    $round $this_round [worst max] [worst min]]
+  if {$this_round == 0} {
+    break
   }
 }
-detailed_placement
+if {[worst min] < min($hold_before, 0.0)} {
+  utl::error FLW 81 [format "the swaps took hold from %.1f to %.1f ps" $hold_before [worst min]]
+}
+
+# Nothing may have moved
+set moved 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] == "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  if {[dict get $places [$inst getName]] != [list [$inst getLocation] [$inst getOrient]]} {
+    incr moved
   }
 }
-check_placement -verbose
-
-# Moved and resized cells change their nets' pin shapes, so those nets are
-# routed again from scratch.
-set rerouted 0
-foreach net [lsort -unique $touched_nets] {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
+if {$moved > 0 || [dict size $places] != [llength [$block getInsts]]} {
+  utl::error FLW 80 "the ECO moved $moved cells or changed the cell count"
 }
-puts "ECO: [llength [lsort -unique $touched_nets]] nets touched, $rerouted wires taken out"
 
-global_route -end_incremental
-detailed_route -output_drc $build/7_eco_drc.rpt -droute_end_iter 30 -verbose 1
-global_connect
+utl::teeFileBegin $build/7_eco.rpt
+puts "ECO: $swapped cells swapped to SL, none moved"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+utl::teeFileEnd
+
 write_db $build/7_eco.odb

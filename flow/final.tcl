@@ -4,7 +4,7 @@ source flow/timing.tcl
 
 set build $::env(BUILD_DIR)
 set ::clock_tree_built 1
-read_db $build/7_route.odb
+read_db $build/7_eco.odb
 
 # Fill
 # Decap cells go first so that the widest gaps take them; the filler cells

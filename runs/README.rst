@@ -99,3 +99,23 @@ FF, and area is standard-cell area over the core. Times are in ps.
      - 12,565 um2 of cells
      - `route_2.rst`, sign-off in `signoff/pending`
 
+   * - cts-3
+     - f3559b3
+     - clock tree, repair, shift hold
+     - +4.2 (placement, pclk); tree estimate in the record
+     - 0
+     - +14.75 (shift, after its repair)
+     - n/a
+     - n/a
+     - 4,394 + 178 hold buffers
+     - `cts_3.rst`
+   * - route-3, signoff-3
+     - f3559b3
+     - detailed route, GDS, whole sign-off
+     - -9.2 (sign-off, func SS, pclk)
+     - -9.3 (2 endpoints)
+     - -3.8 (sign-off, shift FF)
+     - 0
+     - 1 router marker, DRC clean
+     - 12,589 um2 of cells
+     - `route_3.rst`

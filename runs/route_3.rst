@@ -95,3 +95,15 @@ What the next run changes
   offsets (a routed mean of 333 ps).
 - The global-route repair keeps 40 ps of setup margin (85 endpoints were
   under 20 ps), and the shift session repairs the ``scan_in`` paths to 35 ps.
+
+ECO trial on this layout
+------------------------
+
+The rewritten ECO stage (``flow/eco.tcl``: threshold swaps to SL on paths
+within 15 ps of a setup miss, where the cell keeps 10 ps of hold slack;
+nothing moves) ran on a copy of route-3's routed database. Its own
+extraction read setup at -9.2 ps, as sign-off did; one round swapped 22
+cells and left setup at +15.9 ps, with the func hold figure unchanged
+(-14.2 ps at an SRAM input in this session's view, which sign-off's hold
+check passed). That database was not taken further; the stage is part of
+the chain from the next run on.

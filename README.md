@@ -11,50 +11,50 @@ speed-change and margining tables from two microcode SRAMs, and a register
 port on `cfg_clk` loads the microcode and reads results. The block is taken
 from SystemVerilog to an ASAP7 layout (SS, 0.63 V, 100 C).
 
-![Placed design, run place-1](runs/place_1.png)
+![Routed design, run route-3](runs/route_3.png)
 
-The design is **not signed off**. It is routed and has a GDS (route-2), and
-one whole `signoff run` in all three modes at SS, TT and FF with extracted
-parasitics has completed on it (signoff-2, `SIGNOFF FAIL`). Its misses stand
-in `signoff/pending` with their figures: rtl (register matching after
-synthesis merged registers), routing and drc (the double-width pclk trunk on
-M5, 19 markers), ir (4.55% against 3%), slack (setup -12.5 ps, hold in shift
--24.4 ps), clocks and electrical (unbuffered controller flops and `scan_clk`
-port, a few slews). The scripted ECO that repairs slack, slew and the port
-buffers (`make eco`) stopped in its incremental detailed route, so the layout
-of record is the route without it. Because the design is flat, sign-off
-timing is the flat timing. The project's own checks of `make signoff` were
-not run on the routed layout in this pass, and RTL freeze is not declared,
-since the rtl check's fix may reach the RTL or synthesis.
-The outline that the 54% starting utilization gave is 229.50 x 114.75 um.
+The design is **not signed off**. It is routed and has a GDS (route-3), and
+the whole `signoff run` in all three modes at SS, TT and FF with extracted
+parasitics has run on it (signoff-3, `SIGNOFF FAIL`): 23 checks pass,
+among them rtl, equiv, gatesim, drc, lvs, ir, clocks, electrical, crossings
+and power. Two stay open in `signoff/pending` with their figures: routing
+(one M4 marker where the two microcode banks abut) and slack (setup -9.2 ps
+on two endpoints of a register read path across the lane row, hold -3.8 ps
+on one `scan_in` path in shift). Because the design is flat, sign-off timing
+is the flat timing. The project's clock report reads the routed `pclk` tree
+at 363 ps at SS, over its 320 to 350 ps window.
+
+The RTL is frozen at commit f7385d2 (`doc/plan.rst`, section RTL freeze); a
+later RTL change needs a reason from a report, a review or a failing test.
+The outline that the 54% starting utilization gave is 229.50 x 114.75 um
+(die).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run (commit) |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| seq_clk setup at SS, 5% OCV | 1.176 ns period | +162 ps, placed, ideal clocks | place-1 (31450d7) |
-| pclk setup at SS, 5% OCV | 1.0 ns period | +50.9 ps, placed, ideal clocks | place-1 (31450d7) |
-| Hold at SS and FF | no violation | +4.5 ps worst (FF), placed | place-1 (31450d7) |
+| seq_clk and pclk setup at SS, 5% OCV | 1.176 and 1.0 ns periods | -9.2 ps on 2 endpoints (pclk), routed and extracted | signoff-3 |
+| Hold at SS, TT and FF, three modes | no violation | -3.8 ps on 1 endpoint (shift, FF) | signoff-3 |
 | Receive throughput | at least 512 bits per cycle | 512 | bench `test=workload` |
 | PIPE to DLL latency | at most 7 pclk cycles | 6 | bench `test=workload` |
-| Coverage, all bench runs | 90% of lines and branches | 98.8% lines, 97.8% branches | `signoff --only coverage` |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | `signoff --only mutants` |
-| Starting utilization | 54% | 54.08% | place-1 |
-| Outline | width twice height | 229.50 x 114.75 um | place-1 |
+| Coverage, all bench runs | 90% of lines and branches | 99.19% lines, 98.40% branches | signoff-3 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff-3 |
+| Starting utilization | 54% | 54.12% | floorplan of route-3 |
+| Outline | width twice height | 229.50 x 114.75 um | route-3 |
 | Scan chains | at most 600 flops, one domain each | 48 chains, longest 292 | place-1 |
 | M7 tracks kept for the top | one third | 33.5% (1,200 of 3,586) | place-1 |
-| SLVT share | at most 32% of cells | 0% placed | place-1 |
-| Cells | about 50,000 placed | 84,460 placed | place-1 |
-| Insertion delay at SS, func | 320 to 350 ps mean | seq_clk 343.8, cfg_clk 334.6, **pclk 426.1** | cts-1 |
-| Insertion delay at SS, capture | 320 to 350 ps mean | seq_clk 340.4, cfg_clk 336.7, **pclk 422.4** | cts-1 |
-| Clock skew | 80 ps per domain | 76.3 ps worst (pclk, SS) | cts-1 |
-| Global route overflow | none | 0, 33% usage | route-1 |
-| Static IR drop | 3% per rail | not run yet | |
-| Clock-gating checks | clean in every mode and corner | not run yet | |
+| Insertion delay at SS, func | 320 to 350 ps mean | seq_clk 324.7, cfg_clk 340.6, **pclk 363.0** | route-3, clock report |
+| Insertion delay at SS, capture | 320 to 350 ps mean | **seq_clk 317.9**, cfg_clk 336.8, **pclk 356.9** | route-3, clock report |
+| Clock skew | 80 ps per domain | 47.0 ps worst (pclk, SS) | route-3, clock report |
+| Static IR drop | 3% per rail | VDD 2.09%, VSS 1.48% | signoff-3 |
+| Routing | no marker | 1 marker | signoff-3 |
+| DRC | no violation | none (258 rules, 56 of 276 windows) | signoff-3 |
+| Power at TT, workload | (reported) | 174.4 mW | signoff-3 |
+| Cells | about 50,000 placed | 89,043 with 5,419 hold buffers, 88,864 fill | route-3 |
 
-Figures marked placed are estimates from the placement's own parasitics with
-ideal clocks. The SRAM views are typical-only, so their timing carries a 10%
-derate and rests on an abstract model.
+The SRAM views are typical-only, so their timing carries a 10% derate and
+rests on an abstract model. The DRC deck samples windows of the die; its
+seed can draw others.
 
 ## Using it
 
@@ -66,7 +66,10 @@ the machine's `signoff` command, which is the project's sign-off.
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the reset X check and the clock-pulse check, the flow through global placement, the early sign-off run on the placed database and the floorplan and scan check (`.ci/run` calls it) |
 | `make` | Synthesis, floorplan, power grid, scan, placement and the floorplan check |
-| `make cts`, `make global-route`, `make route`, `make gds` | Clock tree, routing and the GDS |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final` | Clock tree (with the shift-mode hold session), routing, the setup ECO on the routed database (threshold swaps only, nothing moves), fill, the GDS and the final report |
+| `make views` | Hand-off views from the final database: GDS, LEF, netlist, SPEF, SDC and a timing model per mode at SS and FF (`doc/integration.rst`) |
+| `make ir-estimate` | A static IR estimate of the placed database, for comparing grids before routing |
+| `make clock-report` | Insertion delay and skew per domain, mode and corner on the tree stage's database (`scripts/clock_report` takes any database) |
 | `make signoff` | Every stage to GDS, then `signoff run` and the project's own checks |
 | `make reset-xcheck`, `make clock-pulses` | The four-state reset check and the clock-controller pulse check |
 
@@ -91,18 +94,19 @@ content of its inputs changes.
 
 - The block handles 128b/130b framing only and cannot train a link from
   2.5 or 5 GT/s (the specification, section Scope).
-- The pclk tree arrives at 426 ps at SS, over the 320 to 350 ps window: it is
-  the stock builder below a root driver, and the designed trunk with its
-  non-default rule is not built yet (`runs/cts_1.rst`). The SRAMs are not yet
-  clocked ahead of their registers.
-- Detailed routing, the GDS, the full sign-off run in all modes and corners,
-  static IR drop and the clock-gating checks have not been done.
-- The flow's own timing sessions leave `scan_en` free, so a `scan_in` path
-  there meets the 1,000 ps bound between `scan_clk` and `pclk` with its
-  2,500 ps input delay (-1,703 ps). Sign-off's modes hold `scan_en`, so the
-  path does not exist there, but the flow's constraints need a fix.
-- Five mutants survive the bench and still need directed tests: deskew
-  overflow while unaligned, the transmit SKP counter's reset, a reset view's
-  release copy and its synchronizer, and the sync-header check of one lane.
-- About 84,000 placed cells against the planned 50,000 (ASAP7's small cells;
+- Sign-off's open items are in `signoff/pending`: one routing marker at the
+  microcode banks (the floorplan now stacks them 2.16 um apart), setup
+  -9.2 ps on the register read path and hold -3.8 ps on one `scan_in` path.
+- The routed `pclk` tree arrives at 363 ps at SS in func and 357 ps in
+  capture, over the 320 to 350 ps window, with no padding: the matched delay
+  of the controller (five buffers, for the capture branch through the ICG,
+  the scan mux and the `scan_clk` port buffer) and six tree levels below the
+  trunk. `seq_clk` in capture is 2 ps under the window. The tree stage's
+  padding floors now follow the offsets measured on route-3.
+- The SRAM clock pins are at most 27 ps ahead of their registers, not the
+  planned 50 ps, so hold repair covers the SRAM inputs.
+- The ECO stage repairs setup only. Hold misses on the routed layout would
+  need new cells and wires; the incremental reroute that an earlier ECO
+  tried stopped with broken connectivity on route-2.
+- About 89,000 placed cells against the planned 50,000 (ASAP7's small cells;
   the area matches the plan).
