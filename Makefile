@@ -39,7 +39,7 @@ STAMP_place := $(STAMP_global)-$(call hash,flow/place.tcl flow/report_place.tcl 
 STAMP_cts := $(STAMP_place)-$(call hash,flow/cts.tcl flow/clock_lib.tcl flow/hold_shift.tcl)
 STAMP_grt := $(STAMP_cts)-$(call hash,flow/global_route.tcl)
 STAMP_route := $(STAMP_grt)-$(call hash,flow/route.tcl)-$(ROUTE_CORES)
-STAMP_eco := $(STAMP_route)-$(call hash,flow/eco.tcl flow/extract.tcl)
+STAMP_eco := $(STAMP_route)-$(call hash,flow/eco.tcl flow/eco_apply.tcl flow/extract.tcl)
 STAMP_final := $(STAMP_eco)-$(call hash,flow/final.tcl flow/layout_image.py)
 
 $(BUILD)/%.stamp: FORCE
@@ -106,7 +106,9 @@ $(BUILD)/7_route.odb: $(BUILD)/route.stamp | $(BUILD)/7_1_global_route.odb
 # swaps between flavors of one footprint, so no cell moves and no wire changes.
 eco: $(BUILD)/7_eco.odb
 $(BUILD)/7_eco.odb: $(BUILD)/eco.stamp | $(BUILD)/7_route.odb
+	rm -f $(BUILD)/7_eco_swaps.txt
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco.log; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) flow/eco_apply.tcl 2>&1 | tee $(BUILD)/7_eco_apply.log; test $${PIPESTATUS[0]} -eq 0
 
 # GDS by the flow's KLayout merge. The SRAMs have no layout, and placement
 # repair takes some SLVT buffers, so that library joins the merge.
@@ -162,8 +164,11 @@ signoff-run:
 
 own-checks: $(OWN_CHECKS:%=check-%)
 
+# A static pattern: make applies no plain pattern rule to a phony target, and
+# an earlier plain rule here let these three checks be skipped without a word.
 .PHONY: $(OWN_CHECKS:%=check-%)
-check-script-%:
+$(OWN_SCRIPTS:%=check-script-%): check-script-%:
+	test -x scripts/$*
 	CLOCK_DB=$(BUILD)/final.odb scripts/$*
 check-scan-shift:
 	scripts/scan_shift $(BUILD)/final.odb

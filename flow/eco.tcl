@@ -6,6 +6,11 @@
 # slack at FF allows it; the routed wires stay as they are.
 # An earlier version repaired with new buffers and rerouted incrementally; its
 # detailed route stopped with broken connectivity on route-2.
+# Extraction rewrites the database's wires in its own order and drops the
+# router's patch shapes (13 M2 patches went missing from route-4's GDS when
+# this session's database was written), so this session only chooses the
+# swaps and writes them out; flow/eco_apply.tcl makes them on the routed
+# database as the router left it.
 source flow/settings.tcl
 source flow/timing.tcl
 source flow/extract.tcl
@@ -30,10 +35,10 @@ proc worst {kind} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $kind]]
 }
 
-# Where each instance stands, to prove afterwards that nothing moved
-set places [dict create]
+# Each instance's cell, to list the swaps afterwards
+set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 set setup_before [worst max]
@@ -86,23 +91,21 @@ if {[worst min] < min($hold_before, 0.0)} {
   utl::error FLW 81 [format "the swaps took hold from %.1f to %.1f ps" $hold_before [worst min]]
 }
 
-# Nothing may have moved
-set moved 0
+# The swaps, for flow/eco_apply.tcl
+set out [open $build/7_eco_swaps.txt w]
 foreach inst [$block getInsts] {
-  if {[dict get $places [$inst getName]] != [list [$inst getLocation] [$inst getOrient]]} {
-    incr moved
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters [$inst getName]] != $master} {
+    puts $out "[$inst getName] $master"
   }
 }
-if {$moved > 0 || [dict size $places] != [llength [$block getInsts]]} {
-  utl::error FLW 80 "the ECO moved $moved cells or changed the cell count"
-}
+close $out
 
 utl::teeFileBegin $build/7_eco.rpt
-puts "ECO: $swapped cells swapped to SL, none moved"
+puts "ECO: $swapped cells to SL"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
 utl::teeFileEnd
 
-write_db $build/7_eco.odb
