@@ -143,6 +143,7 @@ views: $(BUILD)/final.gds $(BUILD)/final.odb flow/views.tcl
 	  VIEWS_DIR=$(VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(VIEWS)/$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
 	done; done
+	rm -f $(VIEWS)/*.slow.spef $(VIEWS)/*.fast.spef
 	ls -l $(VIEWS)
 
 # Static IR estimate of the placed database, to compare grids before routing

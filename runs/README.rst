@@ -119,3 +119,13 @@ FF, and area is standard-cell area over the core. Times are in ps.
      - 1 router marker, DRC clean
      - 12,589 um2 of cells
      - `route_3.rst`
+   * - route-4, signoff-4
+     - 10f11a4, c168cde
+     - detailed route, ECO, GDS, whole sign-off (layout of record; SIGNOFF PASS in signoff-5)
+     - +15.7 (sign-off, func SS)
+     - 0
+     - +8.0 (sign-off, shift FF)
+     - 0
+     - none; DRC clean
+     - 12,606 um2 of cells
+     - `route_4.rst`

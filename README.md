@@ -11,18 +11,22 @@ speed-change and margining tables from two microcode SRAMs, and a register
 port on `cfg_clk` loads the microcode and reads results. The block is taken
 from SystemVerilog to an ASAP7 layout (SS, 0.63 V, 100 C).
 
-![Routed design, run route-3](runs/route_3.png)
+![Routed design, run route-4](runs/route_4.png)
 
-The design is **not signed off**. It is routed and has a GDS (route-3), and
-the whole `signoff run` in all three modes at SS, TT and FF with extracted
-parasitics has run on it (signoff-3, `SIGNOFF FAIL`): 23 checks pass,
-among them rtl, equiv, gatesim, drc, lvs, ir, clocks, electrical, crossings
-and power. Two stay open in `signoff/pending` with their figures: routing
-(one M4 marker where the two microcode banks abut) and slack (setup -9.2 ps
-on two endpoints of a register read path across the lane row, hold -3.8 ps
-on one `scan_in` path in shift). Because the design is flat, sign-off timing
-is the flat timing. The project's clock report reads the routed `pclk` tree
-at 363 ps at SS, over its 320 to 350 ps window.
+The block is routed and has a GDS (route-4), and the whole `signoff run` in
+all three modes at SS, TT and FF with extracted parasitics has passed every
+check on it (signoff-4): slack (setup +15.7 ps, hold +8.0 ps), routing, drc,
+lvs, ir, clocks, electrical, rtl, equiv, gatesim, crossings and the rest.
+That run's verdict line read `SIGNOFF FAIL` only because two rows of
+`signoff/pending` had nothing left under them. With those rows removed, a
+second whole run on the same layout (signoff-5) ended in **`SIGNOFF PASS`**,
+29 checks passed and five not applicable (`runs/route_4.rst`). Because the
+design is flat, sign-off timing is the flat timing.
+
+One of the project's own checks fails: the clock report reads the routed
+`pclk` tree at 364.7 ps at SS in func and 355.2 ps in capture, over its 320
+to 350 ps window (`signoff/pending`, row clock_report). The other own checks
+of `make signoff` pass on route-4.
 
 The RTL is frozen at commit f7385d2 (`doc/plan.rst`, section RTL freeze); a
 later RTL change needs a reason from a report, a review or a failing test.
@@ -33,24 +37,24 @@ The outline that the 54% starting utilization gave is 229.50 x 114.75 um
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| seq_clk and pclk setup at SS, 5% OCV | 1.176 and 1.0 ns periods | -9.2 ps on 2 endpoints (pclk), routed and extracted | signoff-3 |
-| Hold at SS, TT and FF, three modes | no violation | -3.8 ps on 1 endpoint (shift, FF) | signoff-3 |
+| seq_clk and pclk setup at SS, 5% OCV | 1.176 and 1.0 ns periods | +15.7 ps, routed and extracted | signoff-4 |
+| Hold at SS, TT and FF, three modes | no violation | +8.0 ps (shift, FF) | signoff-4 |
 | Receive throughput | at least 512 bits per cycle | 512 | bench `test=workload` |
 | PIPE to DLL latency | at most 7 pclk cycles | 6 | bench `test=workload` |
-| Coverage, all bench runs | 90% of lines and branches | 99.19% lines, 98.40% branches | signoff-3 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff-3 |
-| Starting utilization | 54% | 54.12% | floorplan of route-3 |
-| Outline | width twice height | 229.50 x 114.75 um | route-3 |
-| Scan chains | at most 600 flops, one domain each | 48 chains, longest 292 | place-1 |
-| M7 tracks kept for the top | one third | 33.5% (1,200 of 3,586) | place-1 |
-| Insertion delay at SS, func | 320 to 350 ps mean | seq_clk 324.7, cfg_clk 340.6, **pclk 363.0** | route-3, clock report |
-| Insertion delay at SS, capture | 320 to 350 ps mean | **seq_clk 317.9**, cfg_clk 336.8, **pclk 356.9** | route-3, clock report |
-| Clock skew | 80 ps per domain | 47.0 ps worst (pclk, SS) | route-3, clock report |
-| Static IR drop | 3% per rail | VDD 2.09%, VSS 1.48% | signoff-3 |
-| Routing | no marker | 1 marker | signoff-3 |
-| DRC | no violation | none (258 rules, 56 of 276 windows) | signoff-3 |
-| Power at TT, workload | (reported) | 174.4 mW | signoff-3 |
-| Cells | about 50,000 placed | 89,043 with 5,419 hold buffers, 88,864 fill | route-3 |
+| Coverage, all bench runs | 90% of lines and branches | 99.19% lines, 98.40% branches | signoff-4 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff-4 |
+| Starting utilization | 54% | 54.12% | route-4, floorplan check |
+| Outline | width twice height | 229.50 x 114.75 um | route-4 |
+| Scan chains | at most 600 flops, one domain each | 48 chains, longest 292; all shift | route-4, own checks |
+| M7 tracks kept for the top | one third | 33.5% (1,200 of 3,586) | route-4, floorplan check |
+| SLVT share | at most 32% of cells | 1.1% | route-4, own checks |
+| Insertion delay at SS, func | 320 to 350 ps mean | seq_clk 333.5, cfg_clk 342.6, **pclk 364.7** | route-4, clock report |
+| Insertion delay at SS, capture | 320 to 350 ps mean | seq_clk 322.9, cfg_clk 338.8, **pclk 355.2** | route-4, clock report |
+| Clock skew | 80 ps per domain | 51.4 ps worst | route-4, clock report |
+| Static IR drop | 3% per rail | VDD 2.09%, VSS 1.48% | signoff-4 |
+| Routing and DRC | no marker, no violation | none, none (258 rules, 56 of 276 windows) | signoff-4 |
+| Power at TT, workload | (reported) | 174.5 mW | signoff-4 |
+| Cells | about 50,000 placed | 89,176 with 5,521 hold buffers, 88,589 fill | route-4 |
 
 The SRAM views are typical-only, so their timing carries a 10% derate and
 rests on an abstract model. The DRC deck samples windows of the die; its
@@ -94,19 +98,17 @@ content of its inputs changes.
 
 - The block handles 128b/130b framing only and cannot train a link from
   2.5 or 5 GT/s (the specification, section Scope).
-- Sign-off's open items are in `signoff/pending`: one routing marker at the
-  microcode banks (the floorplan now stacks them 2.16 um apart), setup
-  -9.2 ps on the register read path and hold -3.8 ps on one `scan_in` path.
-- The routed `pclk` tree arrives at 363 ps at SS in func and 357 ps in
-  capture, over the 320 to 350 ps window, with no padding: the matched delay
-  of the controller (five buffers, for the capture branch through the ICG,
-  the scan mux and the `scan_clk` port buffer) and six tree levels below the
-  trunk. `seq_clk` in capture is 2 ps under the window. The tree stage's
-  padding floors now follow the offsets measured on route-3.
-- The SRAM clock pins are at most 27 ps ahead of their registers, not the
-  planned 50 ps, so hold repair covers the SRAM inputs.
-- The ECO stage repairs setup only. Hold misses on the routed layout would
-  need new cells and wires; the incremental reroute that an earlier ECO
-  tried stopped with broken connectivity on route-2.
+- The routed `pclk` tree arrives at 364.7 ps at SS in func and 355.2 ps in
+  capture, over the 320 to 350 ps window, with no padding: the controller's
+  matched delay (five buffers, for the capture branch through the ICG, the
+  scan mux and the `scan_clk` port buffer) and six tree levels below the
+  trunk. Larger leaf clusters made it slower in a trial (`flow/cts.tcl`).
+- The SRAM clock pins are 29 ps ahead to 14 ps late against their domain
+  mean, not the planned 50 ps ahead, so hold repair covers the SRAM inputs.
+- The ECO stage repairs setup only, by threshold swaps. Hold misses on the
+  routed layout would need new cells and wires; the incremental reroute that
+  an earlier ECO tried stopped with broken connectivity on route-2.
+- `make signoff` and `make views` were each run here stage by stage on the
+  same build folder, not once from an empty one.
 - About 89,000 placed cells against the planned 50,000 (ASAP7's small cells;
   the area matches the plan).
