@@ -583,22 +583,24 @@ instead. The measured insertion delay and skew are given in the record of the
 clock-tree run.
 
 As built, the ``pclk`` tree differs from this plan in three ways. The trunk is
-one ruled net (double spacing on M4 to M7, double width on M6 and M7, where
-it runs; M4 and M5 keep the normal width, since the deck allows only discrete
-widths there) from a ``BUFx24`` beside the test mux to the builder's root
-buffer 160 um east, with no buffer between, and the builder's H-tree below it
-has six levels. The tree and the controller cells are SLVT. The SRAM clock
-pins each get a ``BUFx12f`` tapped higher in their branch, which brings them
-level with their registers or up to 27 ps ahead, short of the planned 50 ps,
-so the hold repair still covers the SRAM inputs. The condition register is
-held beside the microcode banks by a placement region and has one leaf
-buffer of its own; each microcode bank has a ``BUFx12f`` beside its clock pin
-on the same parent net, so the register and both banks are one branch point
-below one net, each behind one buffer (a single leaf net carrying both banks
-broke the 60 ps clock slew limit at TT). Every clock port drives a buffer
-first: ``scan_clk`` a ``BUFx12f`` at the west edge, and each controller's own
-flops a ``BUFx4``. In capture that buffer lengthens the ``scan_clk`` branch,
-so the controllers take five matched buffers, and the cfg clock mux one.
+one ruled net at double spacing and normal width (the deck allows no even
+multiple of the minimum width, and the platform's extraction gives a wider
+wire no less resistance) from a ``BUFx24`` beside the test mux to the
+builder's root buffer 160 um east, with no buffer between, and the builder's
+H-tree below it has six levels. Clock nets are routed from M5 up, so their
+horizontal runs take M6 rather than M4. The tree and the controller cells are
+SLVT. The SRAM clock pins each get a ``BUFx12f`` tapped higher in their
+branch, which brings them level with their registers or a few tens of ps
+ahead, short of the planned 50 ps, so the hold repair still covers the SRAM
+inputs. The condition register is held beside the microcode banks by a
+placement region and has one leaf buffer of its own; each microcode bank has
+a ``BUFx12f`` beside its clock pin on the same parent net, so the register
+and both banks are one branch point below one net, each behind one buffer (a
+single leaf net carrying both banks broke the 60 ps clock slew limit at TT).
+Every clock port drives a buffer first: ``scan_clk`` a ``BUFx12f`` at the
+west edge, each controller's own flops a ``BUFx4``, and each controller's ICG
+a ``BUFx4`` of its own beside it. The controllers then take four matched
+buffers, and the cfg clock mux one.
 
 M7 share
 ~~~~~~~~

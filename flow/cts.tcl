@@ -67,24 +67,34 @@ foreach iterm [$scan_clk_net getITerms] {
 }
 
 # Each controller's pulse counter is clocked straight from its port: one small
-# buffer among those flops takes them.
+# buffer among those flops takes them. The clock gate gets a buffer of its own
+# beside it. Behind the counter's buffer (route-4) it took 27 ps more than the
+# functional branch's first buffer, and five matched-delay buffers made that
+# up in both modes.
 foreach port {pclk seq_clk} {
   set port_net [[$block findBTerm $port] getNet]
   set flops {}
+  set gates {}
   set sum_x 0
   set sum_y 0
   foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$inst getMaster] isSequential]} {
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    } elseif {[$iterm isInputSignal] && [[$inst getMaster] isSequential]} {
       lappend flops [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       lassign [$inst getLocation] x y
       incr sum_x $x
       incr sum_y $y
     }
   }
-  if {$flops == {}} {
-    utl::error FLW 34 "no controller flops on the $port port"
+  if {$flops == {} || [llength $gates] != 1} {
+    utl::error FLW 34 "expected controller flops and one clock gate on the $port port"
   }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $gates \
+    -buffer_name ${port}_gate_port -net_name ${port}_gate
+  place_at [driver_inst [[sta::sta_to_db_pin [lindex $gates 0]] getNet]] \
+    [[[sta::sta_to_db_pin [lindex $gates 0]] getInst] getLocation]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $flops \
     -buffer_name ${port}_port -net_name ${port}_controller
   set count [llength $flops]
@@ -209,13 +219,13 @@ estimate_parasitics -placement
 # pclk trunk
 # The trunk runs from the root driver at the west edge to the middle of the
 # lane row, and the builder put repeaters on it for the estimated M5 wire.
-# They come out again, and the trunk is routed at double width and spacing,
-# which halves its resistance. The estimate does not see the rule, so it reads
-# the trunk about 10 ps late. On M4 and M5, where it only jogs, double width
-# broke the deck's width rules (M5.W.3, M4.W.3) and left 18 rect-only markers
-# (route-2), so the rule keeps the normal width there.
+# They come out again, and the trunk is routed at double spacing. The deck
+# allows no even multiple of a layer's minimum width (M4.W.3 to M7.W.3), and
+# the platform's extraction gives a wire the resistance of its layer whatever
+# its width (a trial at 0.16 um on M6 read the same ohms per micron), so the
+# rule keeps the normal widths.
 create_ndr -name clock_trunk \
-  -width {M4 0.024 M5 0.024 M6 0.064 M7 0.064} \
+  -width {M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
   -spacing {M4 0.072 M5 0.072 M6 0.072 M7 0.072}
 set trunk_driver ""
 foreach inst [$block getInsts] {
@@ -252,38 +262,20 @@ while {1} {
 }
 assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 
-# What the estimate overstates
-# The trunk's Elmore delay at the estimate's M5 RC, less the same on M6 at
-# double width. The root padding below aims that much higher for pclk.
-set trunk_length 0.0
-set trunk_load 0.0
-set driver_box [[$trunk_driver findITerm Y] getBBox]
-foreach iterm [$trunk_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    set box [$iterm getBBox]
-    set trunk_length [expr {max($trunk_length, (abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin])) / double([$block getDbUnitsPerMicron]))}]
-    set trunk_load [expr {$trunk_load + [get_property [lindex [get_lib_pins */[[[$iterm getInst] getMaster] getName]/A] 0] capacitance]}]
-  }
-}
-proc elmore {resistance capacitance length load} {
-  return [expr {$resistance * $length * ($capacitance * $length / 2.0 + $load)}]
-}
-set trunk_gain [expr {[elmore 0.0193 0.1716 $trunk_length $trunk_load] - [elmore [expr {0.0119 / 2}] 0.1761 $trunk_length $trunk_load]}]
-puts [format "pclk trunk %s: %d repeaters taken out, %.1f um, %.1f fF of pins, %.1f ps less than estimated" \
-  [$trunk_net getName] $repeaters $trunk_length $trunk_load $trunk_gain]
+puts "pclk trunk [$trunk_net getName]: $repeaters repeaters taken out"
 estimate_parasitics -placement
 
 # Root padding
 # A tree whose mean arrival at SS lies below its floor gets buffers on its
 # root net, right after the mux, which delays func and capture alike. The
 # estimate here (clock wires at M5's RC, before the SRAM taps and repairs)
-# read the func means at SS later than the routed, extracted tree of route-3
-# did: by 8.6 ps for pclk (the Elmore figure of the trunk rule above was
-# 31.6), 6.9 for seq_clk and -8.9 for cfg_clk. Each floor is a routed mean of
-# 333 ps plus that offset, so that capture, which came out 4 to 7 ps below
-# func, stays above 320.
-set routed_target 333.0
-set routed_offset [dict create pclk 8.6 seq_clk 6.9 cfg_clk -8.9]
+# read the func means at SS later than route-4's tree did once it was routed
+# again with clock nets from M5 up and extracted: by 18.8 ps for pclk, 15.5
+# for seq_clk and -8.0 for cfg_clk. Each floor is a routed mean of 337 ps plus
+# that offset. With the matched delays now within a few ps, capture should
+# come out 1 to 4 ps below func, so both sit near the middle of 320 to 350.
+set routed_target 337.0
+set routed_offset [dict create pclk 18.8 seq_clk 15.5 cfg_clk -8.0]
 dict for {clock root} $roots {
   set spread [arrival_spread [domain_clock_pins $clock]]
   set count 0
@@ -576,12 +568,15 @@ foreach iterm $microcode_sinks {
 }
 
 set early 0
+set sram_buffers {}
 foreach entry $feeds {
   lassign $entry iterms feed location
   incr early
   insert_buffer -buffer_cell $sram_buffer -load_pins [lmap iterm $iterms {sink_pin $iterm}] \
     -buffer_name sram_clock_$early -net_name sram_clock_$early
-  place_at [driver_inst [[lindex $iterms 0] getNet]] $location
+  set buffer [driver_inst [[lindex $iterms 0] getNet]]
+  place_at $buffer $location
+  lappend sram_buffers [list $buffer $iterms]
 }
 estimate_parasitics -placement
 
@@ -591,11 +586,14 @@ foreach iterm $microcode_sinks {
   puts [format "%s on %s, %.1f ps" [get_full_name [sink_pin $iterm]] [[$iterm getNet] getName] \
     [pin_arrival [sink_pin $iterm]]]
 }
-foreach entry $feeds {
-  lassign $entry iterms feed
+foreach entry $sram_buffers {
+  lassign $entry buffer iterms
+  set input_net [[$buffer findITerm A] getNet]
+  set mean [dict get $domain_means [net_domain $input_net]]
   foreach iterm $iterms {
-    puts [format "%s fed from %s, %.1f ps" [get_full_name [sink_pin $iterm]] [$feed getName] \
-      [pin_arrival [sink_pin $iterm]]]
+    set arrival [pin_arrival [sink_pin $iterm]]
+    puts [format "%s behind %s on %s, %.1f ps, %.1f ps ahead" [get_full_name [sink_pin $iterm]] \
+      [$buffer getName] [$input_net getName] $arrival [expr {$mean - $arrival}]]
   }
 }
 

@@ -4,6 +4,9 @@
 # timer sees the extracted parasitics only once they are read back as SPEF:
 # without that step the routed pclk tree read about 90 ps short at SS against
 # sign-off (route-3), since the wires carried no parasitics at all.
+# With two corners loaded, one read_spef annotated the slow corner only: the
+# final report of route-4 read -10.9 ps of hold where sign-off read +8.2. Read
+# once for each corner, the same database reads +8.2 ps.
 # With annotate 0 the SPEF is only written (a session without Liberty).
 proc extract_routed {spef {annotate 1}} {
   global platform_dir
@@ -17,6 +20,8 @@ proc extract_routed {spef {annotate 1}} {
     utl::error FLW 70 "extraction wrote no parasitics to $spef"
   }
   if {$annotate} {
-    read_spef $spef
+    foreach corner [sta::scenes] {
+      read_spef -corner $corner $spef
+    }
   }
 }

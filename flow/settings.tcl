@@ -41,7 +41,11 @@ set m7_band_width 3.2
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
-set clock_min_layer M4
+# Clock nets start at M5, so their horizontal runs go on M6 (11.9 ohm/um)
+# rather than M4 (20.3). With M4 allowed, route-4's pclk trunk and upper tree
+# ran on M4, and the global-route estimate of the same tree read the pclk mean
+# 32.6 ps later than with M5 up.
+set clock_min_layer M5
 
 # scan
 set scan_max_chain 600
