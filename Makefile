@@ -37,7 +37,7 @@ STAMP_scan := $(STAMP_pdn)-$(call hash,flow/scan.tcl flow/scan_lib.tcl)
 STAMP_global := $(STAMP_scan)-$(call hash,flow/global_place.tcl flow/check_constraints.* $(SDC))
 STAMP_place := $(STAMP_global)-$(call hash,flow/place.tcl flow/report_place.tcl flow/image.py)
 STAMP_cts := $(STAMP_place)-$(call hash,flow/cts.tcl flow/clock_lib.tcl flow/hold_shift.tcl)
-STAMP_grt := $(STAMP_cts)-$(call hash,flow/global_route.tcl)
+STAMP_grt := $(STAMP_cts)-$(call hash,flow/global_route.tcl flow/global_route_shift.tcl)
 STAMP_route := $(STAMP_grt)-$(call hash,flow/route.tcl)-$(ROUTE_CORES)
 STAMP_eco := $(STAMP_route)-$(call hash,flow/eco.tcl flow/eco_apply.tcl flow/extract.tcl)
 STAMP_final := $(STAMP_eco)-$(call hash,flow/final.tcl flow/layout_image.py)
@@ -97,6 +97,7 @@ $(BUILD)/6_cts.odb: $(BUILD)/cts.stamp | $(BUILD)/5_place.odb
 global-route: $(BUILD)/7_1_global_route.odb
 $(BUILD)/7_1_global_route.odb: $(BUILD)/grt.stamp | $(BUILD)/6_cts.odb
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/7_1_global_route.log; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) flow/global_route_shift.tcl 2>&1 | tee $(BUILD)/7_1_global_route_shift.log; test $${PIPESTATUS[0]} -eq 0
 
 route: $(BUILD)/7_route.odb
 $(BUILD)/7_route.odb: $(BUILD)/route.stamp | $(BUILD)/7_1_global_route.odb

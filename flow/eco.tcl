@@ -45,8 +45,22 @@ set setup_before [worst max]
 set hold_before [worst min]
 puts [format "before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Hold repair uses the HB delay cells in L and R. Where one drives a net whose
+# edge is too slow, it goes one flavor faster (R to L, L to SL).
 proc faster_master {inst} {
   set name [[$inst getMaster] getName]
+  if {[regexp {^(HB\w+_ASAP7_75t_)R$} $name -> base]} {
+    return [[ord::get_db] findMaster ${base}L]
+  }
   if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> base flavor]} {
     return [[ord::get_db] findMaster ${base}SL]
   }
@@ -87,6 +101,44 @@ for {set round 1} {$round <= 6 && [worst max] < $setup_margin} {incr round} {
     break
   }
 }
+# Slew
+# The global-route stage repairs slew with a margin, and a few pins still came
+# out over the limit once routed (route-5: an input buffer's net at 0.3267 ns
+# against 0.32). Each driver of a net with a pin within 3% of its limit goes
+# to a faster flavor where its hold slack allows, which steepens its edge in
+# place.
+set_max_transition 310 [current_design]
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set slew_swaps 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $line -> pin_name]} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  set driver [driver_inst $net]
+  if {$driver == "NULL"} {
+    continue
+  }
+  set master [faster_master $driver]
+  if {$master == "NULL"} {
+    continue
+  }
+  set hold ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set hold [get_property [get_pins [$driver getName]/[[$iterm getMTerm] getName]] slack_min]
+    }
+  }
+  if {$hold != "" && $hold >= $hold_floor} {
+    $driver swapMaster $master
+    incr slew_swaps
+  }
+}
+puts "slew: $slew_swaps drivers to a faster flavor; pins over 310 ps after the swaps:"
+report_check_types -max_slew -violators
+
 if {[worst min] < min($hold_before, 0.0)} {
   utl::error FLW 81 [format "the swaps took hold from %.1f to %.1f ps" $hold_before [worst min]]
 }
