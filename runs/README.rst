@@ -121,7 +121,7 @@ FF, and area is standard-cell area over the core. Times are in ps.
      - `route_3.rst`
    * - route-4, signoff-4
      - 10f11a4, c168cde
-     - detailed route, ECO, GDS, whole sign-off (layout of record; SIGNOFF PASS in signoff-5)
+     - detailed route, ECO, GDS, whole sign-off (SIGNOFF PASS in signoff-5)
      - +15.7 (sign-off, func SS)
      - 0
      - +8.0 (sign-off, shift FF)
@@ -129,3 +129,23 @@ FF, and area is standard-cell area over the core. Times are in ps.
      - none; DRC clean
      - 12,606 um2 of cells
      - `route_4.rst`
+   * - route-5
+     - 867a3b4
+     - every stage from an empty build folder by ``make signoff``; clock window met
+     - +15.8 (sign-off, func SS)
+     - 0
+     - -14.8 (sign-off, shift FF, 2 endpoints)
+     - 0
+     - none; DRC clean
+     - 12,604 um2 of cells
+     - `route_5.rst`
+   * - route-6, signoff-6
+     - 5a145bb
+     - global route (shift hold), detailed route, ECO, GDS, whole sign-off (layout of record; SIGNOFF PASS)
+     - +18.1 (sign-off, func SS)
+     - 0
+     - +7.4 (sign-off, shift FF)
+     - 0
+     - none; DRC clean
+     - 12,633 um2 of cells
+     - `route_6.rst`

@@ -11,22 +11,22 @@ speed-change and margining tables from two microcode SRAMs, and a register
 port on `cfg_clk` loads the microcode and reads results. The block is taken
 from SystemVerilog to an ASAP7 layout (SS, 0.63 V, 100 C).
 
-![Routed design, run route-4](runs/route_4.png)
+![Routed design, run route-6](runs/route_6.png)
 
-The block is routed and has a GDS (route-4), and the whole `signoff run` in
-all three modes at SS, TT and FF with extracted parasitics has passed every
-check on it (signoff-4): slack (setup +15.7 ps, hold +8.0 ps), routing, drc,
-lvs, ir, clocks, electrical, rtl, equiv, gatesim, crossings and the rest.
-That run's verdict line read `SIGNOFF FAIL` only because two rows of
-`signoff/pending` had nothing left under them. With those rows removed, a
-second whole run on the same layout (signoff-5) ended in **`SIGNOFF PASS`**,
-29 checks passed and five not applicable (`runs/route_4.rst`). Because the
-design is flat, sign-off timing is the flat timing.
+The block is routed and has a GDS (route-6), and the whole `signoff run` in
+all three modes at SS, TT and FF with extracted parasitics ended in
+**`SIGNOFF PASS`** on it (signoff-6): 29 checks passed and five were not
+applicable (`runs/route_6.rst`). Slack, routing, drc, lvs, ir, clocks,
+electrical, rtl, equiv, gatesim, crossings and the rest all passed. Because
+the design is flat, sign-off timing is the flat timing.
 
-One of the project's own checks fails: the clock report reads the routed
-`pclk` tree at 364.7 ps at SS in func and 355.2 ps in capture, over its 320
-to 350 ps window (`signoff/pending`, row clock_report). The other own checks
-of `make signoff` pass on route-4.
+Every one of the project's own checks in `make signoff` passes on route-6,
+including the clock report: the mean insertion delay at SS lies between 320
+and 350 ps for every domain in func and capture. `make signoff` has run once
+from an empty build folder through every stage to GDS, the command and the
+own checks (route-5, `runs/route_5.rst`). That run's layout missed shift hold
+by 14.8 ps and one slew limit by 2%, and route-6 is the same chain after the
+two fixes, restarted by `make` at global route.
 
 The RTL is frozen at commit f7385d2 (`doc/plan.rst`, section RTL freeze); a
 later RTL change needs a reason from a report, a review or a failing test.
@@ -37,24 +37,24 @@ The outline that the 54% starting utilization gave is 229.50 x 114.75 um
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| seq_clk and pclk setup at SS, 5% OCV | 1.176 and 1.0 ns periods | +15.7 ps, routed and extracted | signoff-4 |
-| Hold at SS, TT and FF, three modes | no violation | +8.0 ps (shift, FF) | signoff-4 |
+| seq_clk and pclk setup at SS, 5% OCV | 1.176 and 1.0 ns periods | +18.1 ps, routed and extracted | signoff-6 |
+| Hold at SS, TT and FF, three modes | no violation | +7.4 ps (shift, FF) | signoff-6 |
 | Receive throughput | at least 512 bits per cycle | 512 | bench `test=workload` |
 | PIPE to DLL latency | at most 7 pclk cycles | 6 | bench `test=workload` |
-| Coverage, all bench runs | 90% of lines and branches | 99.19% lines, 98.40% branches | signoff-4 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff-4 |
-| Starting utilization | 54% | 54.12% | route-4, floorplan check |
-| Outline | width twice height | 229.50 x 114.75 um | route-4 |
-| Scan chains | at most 600 flops, one domain each | 48 chains, longest 292; all shift | route-4, own checks |
-| M7 tracks kept for the top | one third | 33.5% (1,200 of 3,586) | route-4, floorplan check |
-| SLVT share | at most 32% of cells | 1.1% | route-4, own checks |
-| Insertion delay at SS, func | 320 to 350 ps mean | seq_clk 333.5, cfg_clk 342.6, **pclk 364.7** | route-4, clock report |
-| Insertion delay at SS, capture | 320 to 350 ps mean | seq_clk 322.9, cfg_clk 338.8, **pclk 355.2** | route-4, clock report |
-| Clock skew | 80 ps per domain | 51.4 ps worst | route-4, clock report |
-| Static IR drop | 3% per rail | VDD 2.09%, VSS 1.48% | signoff-4 |
-| Routing and DRC | no marker, no violation | none, none (258 rules, 56 of 276 windows) | signoff-4 |
-| Power at TT, workload | (reported) | 174.5 mW | signoff-4 |
-| Cells | about 50,000 placed | 89,176 with 5,521 hold buffers, 88,589 fill | route-4 |
+| Coverage, all bench runs | 90% of lines and branches | 99.19% lines, 98.40% branches | signoff-6 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff-6 |
+| Starting utilization | 54% | 54.12% | route-6, floorplan check |
+| Outline | width twice height | 229.50 x 114.75 um | route-6 |
+| Scan chains | at most 600 flops, one domain each | 48 chains, longest 292; all shift | route-6, own checks |
+| M7 tracks kept for the top | one third | 33.5% (1,200 of 3,586) | route-6, floorplan check |
+| SLVT share | at most 32% of cells | 1.1% | route-6, own checks |
+| Insertion delay at SS, func | 320 to 350 ps mean | seq_clk 326.6, pclk 336.9, cfg_clk 344.6 | route-6, clock report |
+| Insertion delay at SS, capture | 320 to 350 ps mean | seq_clk 327.2, pclk 336.4, cfg_clk 340.2 | route-6, clock report |
+| Clock skew | 80 ps per domain | 44.3 ps worst | route-6, clock report |
+| Static IR drop | 3% per rail | VDD 2.09%, VSS 1.48% | signoff-6 |
+| Routing and DRC | no marker, no violation | none, none (258 rules, 56 of 276 windows) | signoff-6 |
+| Power at TT, workload | (reported) | 174.5 mW | signoff-6 |
+| Cells | about 50,000 placed | 89,437 with 5,784 hold buffers, 88,516 fill | route-6 |
 
 The SRAM views are typical-only, so their timing carries a 10% derate and
 rests on an abstract model. The DRC deck samples windows of the die; its
@@ -70,7 +70,7 @@ the machine's `signoff` command, which is the project's sign-off.
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the reset X check and the clock-pulse check, the flow through global placement, the early sign-off run on the placed database and the floorplan and scan check (`.ci/run` calls it) |
 | `make` | Synthesis, floorplan, power grid, scan, placement and the floorplan check |
-| `make cts`, `make global-route`, `make route`, `make eco`, `make final` | Clock tree (with the shift-mode hold session), routing, the setup ECO on the routed database (threshold swaps only, nothing moves), fill, the GDS and the final report |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make final` | Clock tree and global route (each with a shift-mode hold session), detailed routing, the ECO on the routed database (threshold swaps for setup and slow edges, nothing moves), fill, the GDS and the final report |
 | `make views` | Hand-off views from the final database: GDS, LEF, netlist, SPEF, SDC and a timing model per mode at SS and FF (`doc/integration.rst`) |
 | `make ir-estimate` | A static IR estimate of the placed database, for comparing grids before routing |
 | `make clock-report` | Insertion delay and skew per domain, mode and corner on the tree stage's database (`scripts/clock_report` takes any database) |
@@ -98,17 +98,14 @@ content of its inputs changes.
 
 - The block handles 128b/130b framing only and cannot train a link from
   2.5 or 5 GT/s (the specification, section Scope).
-- The routed `pclk` tree arrives at 364.7 ps at SS in func and 355.2 ps in
-  capture, over the 320 to 350 ps window, with no padding: the controller's
-  matched delay (five buffers, for the capture branch through the ICG, the
-  scan mux and the `scan_clk` port buffer) and six tree levels below the
-  trunk. Larger leaf clusters made it slower in a trial (`flow/cts.tcl`).
-- The SRAM clock pins are 29 ps ahead to 14 ps late against their domain
-  mean, not the planned 50 ps ahead, so hold repair covers the SRAM inputs.
-- The ECO stage repairs setup only, by threshold swaps. Hold misses on the
-  routed layout would need new cells and wires; the incremental reroute that
-  an earlier ECO tried stopped with broken connectivity on route-2.
-- `make signoff` and `make views` were each run here stage by stage on the
-  same build folder, not once from an empty one.
+- The SRAM clock pins lead their domain mean by up to 23 ps (deskew SRAMs,
+  at SS), and one microcode bank is 12.7 ps late, against the planned 50 ps
+  lead (route-6), so hold repair covers the SRAM inputs.
+- The ECO stage works by threshold swaps only (setup, and slow edges).
+  Hold misses on the routed layout would need new cells and wires; the
+  incremental reroute that an earlier ECO tried stopped with broken
+  connectivity on route-2.
+- `make views` ran on route-6's final database in its build folder, not from
+  an empty one.
 - About 89,000 placed cells against the planned 50,000 (ASAP7's small cells;
   the area matches the plan).
