@@ -7,6 +7,7 @@
 # session of its own as at the tree stage.
 source flow/settings.tcl
 source flow/timing.tcl
+source flow/shift_lib.tcl
 
 set build $::env(BUILD_DIR)
 set ::clock_tree_built 1
@@ -44,17 +45,7 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 
 # scan_in paths, with the larger margin of the tree stage
-set other_inputs {}
-foreach port [all_inputs] {
-  if {![string match scan_in* [get_full_name $port]]} {
-    lappend other_inputs $port
-  }
-}
-set_false_path -hold -from [all_registers]
-set_false_path -hold -from $other_inputs
-puts "scan_in paths before their repair"
-report_worst_slack -min
-repair_timing -hold -hold_margin 35 -max_buffer_percent 1
+set other_inputs [repair_scan_in_hold]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/7_route_congestion_shift.rpt
 check_placement -verbose

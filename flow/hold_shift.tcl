@@ -9,6 +9,7 @@
 # repairs func setup again after them.
 source flow/settings.tcl
 source flow/timing.tcl
+source flow/shift_lib.tcl
 
 set build $::env(BUILD_DIR)
 set ::clock_tree_built 1
@@ -29,23 +30,7 @@ report_worst_slack -min
 report_tns -min
 
 # scan_in paths
-# With the margin of 15 ps, one scan_in path still missed by 3.8 ps at FF in
-# sign-off (signoff-3), after the later stages' changes. A margin of 30 ps for
-# every path asked for 9,257 buffers (12,184 scan paths lie within it), so
-# only the paths from the scan_in ports get the larger margin: this session
-# drops the hold checks of every other start point before the second pass.
-# The exceptions stay in this session; the database does not keep them.
-set other_inputs {}
-foreach port [all_inputs] {
-  if {![string match scan_in* [get_full_name $port]]} {
-    lappend other_inputs $port
-  }
-}
-set_false_path -hold -from [all_registers]
-set_false_path -hold -from $other_inputs
-puts "scan_in paths before their repair"
-report_worst_slack -min
-repair_timing -hold -hold_margin 35 -max_buffer_percent 1
+repair_scan_in_hold
 detailed_placement
 puts "scan_in paths after their repair"
 report_worst_slack -min
