@@ -149,3 +149,13 @@ FF, and area is standard-cell area over the core. Times are in ps.
      - none; DRC clean
      - 12,633 um2 of cells
      - `route_6.rst`
+   * - route-7, signoff-7
+     - f45bad8
+     - every stage from an empty build folder on a new machine by ``make signoff``, then ``make views`` (layout of record; SIGNOFF PASS, every figure as route-6)
+     - +18.1 (sign-off, func SS)
+     - 0
+     - +7.4 (sign-off, shift FF)
+     - 0
+     - none; DRC clean
+     - 12,633 um2 of cells
+     - `route_7.rst`

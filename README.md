@@ -11,22 +11,22 @@ speed-change and margining tables from two microcode SRAMs, and a register
 port on `cfg_clk` loads the microcode and reads results. The block is taken
 from SystemVerilog to an ASAP7 layout (SS, 0.63 V, 100 C).
 
-![Routed design, run route-6](runs/route_6.png)
+![Routed design, run route-7](runs/route_7.png)
 
-The block is routed and has a GDS (route-6), and the whole `signoff run` in
-all three modes at SS, TT and FF with extracted parasitics ended in
-**`SIGNOFF PASS`** on it (signoff-6): 29 checks passed and five were not
-applicable (`runs/route_6.rst`). Slack, routing, drc, lvs, ir, clocks,
-electrical, rtl, equiv, gatesim, crossings and the rest all passed. Because
-the design is flat, sign-off timing is the flat timing.
+The block is routed and has a GDS, and the whole `signoff run` in all three
+modes at SS, TT and FF with extracted parasitics ends in **`SIGNOFF PASS`**
+on it: 29 checks passed and five were not applicable. Slack, routing, drc,
+lvs, ir, clocks, electrical, rtl, equiv, gatesim, crossings and the rest all
+passed. Because the design is flat, sign-off timing is the flat timing.
 
-Every one of the project's own checks in `make signoff` passes on route-6,
-including the clock report: the mean insertion delay at SS lies between 320
-and 350 ps for every domain in func and capture. `make signoff` has run once
-from an empty build folder through every stage to GDS, the command and the
-own checks (route-5, `runs/route_5.rst`). That run's layout missed shift hold
-by 14.8 ps and one slew limit by 2%, and route-6 is the same chain after the
-two fixes, restarted by `make` at global route.
+The layout of record is route-7 (`runs/route_7.rst`): `make signoff` at
+commit f45bad8 in an empty build folder on a new machine, through every stage
+to GDS, the command (signoff-7) and the project's own checks, then
+`make views` in the same folder. Every figure that it gave equals route-6's,
+the run that first passed, and the layout picture is the same file. Every one
+of the project's own checks passes on it, including the clock report: the
+mean insertion delay at SS lies between 320 and 350 ps for every domain in
+func and capture.
 
 The RTL is frozen at commit f7385d2 (`doc/plan.rst`, section RTL freeze); a
 later RTL change needs a reason from a report, a review or a failing test.
@@ -37,24 +37,24 @@ The outline that the 54% starting utilization gave is 229.50 x 114.75 um
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| seq_clk and pclk setup at SS, 5% OCV | 1.176 and 1.0 ns periods | +18.1 ps, routed and extracted | signoff-6 |
-| Hold at SS, TT and FF, three modes | no violation | +7.4 ps (shift, FF) | signoff-6 |
+| seq_clk and pclk setup at SS, 5% OCV | 1.176 and 1.0 ns periods | +18.1 ps, routed and extracted | signoff-7 |
+| Hold at SS, TT and FF, three modes | no violation | +7.4 ps (shift, FF) | signoff-7 |
 | Receive throughput | at least 512 bits per cycle | 512 | bench `test=workload` |
 | PIPE to DLL latency | at most 7 pclk cycles | 6 | bench `test=workload` |
-| Coverage, all bench runs | 90% of lines and branches | 99.19% lines, 98.40% branches | signoff-6 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff-6 |
-| Starting utilization | 54% | 54.12% | route-6, floorplan check |
-| Outline | width twice height | 229.50 x 114.75 um | route-6 |
-| Scan chains | at most 600 flops, one domain each | 48 chains, longest 292; all shift | route-6, own checks |
-| M7 tracks kept for the top | one third | 33.5% (1,200 of 3,586) | route-6, floorplan check |
-| SLVT share | at most 32% of cells | 1.1% | route-6, own checks |
-| Insertion delay at SS, func | 320 to 350 ps mean | seq_clk 326.6, pclk 336.9, cfg_clk 344.6 | route-6, clock report |
-| Insertion delay at SS, capture | 320 to 350 ps mean | seq_clk 327.2, pclk 336.4, cfg_clk 340.2 | route-6, clock report |
-| Clock skew | 80 ps per domain | 44.3 ps worst | route-6, clock report |
-| Static IR drop | 3% per rail | VDD 2.09%, VSS 1.48% | signoff-6 |
-| Routing and DRC | no marker, no violation | none, none (258 rules, 56 of 276 windows) | signoff-6 |
-| Power at TT, workload | (reported) | 174.5 mW | signoff-6 |
-| Cells | about 50,000 placed | 89,437 with 5,784 hold buffers, 88,516 fill | route-6 |
+| Coverage, all bench runs | 90% of lines and branches | 99.19% lines, 98.40% branches | signoff-7 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff-7 |
+| Starting utilization | 54% | 54.12% | route-7, floorplan check |
+| Outline | width twice height | 229.50 x 114.75 um | route-7 |
+| Scan chains | at most 600 flops, one domain each | 48 chains, longest 292; all shift | route-7, own checks |
+| M7 tracks kept for the top | one third | 33.5% (1,200 of 3,586) | route-7, floorplan check |
+| SLVT share | at most 32% of cells | 1.1% | route-7, own checks |
+| Insertion delay at SS, func | 320 to 350 ps mean | seq_clk 326.6, pclk 336.9, cfg_clk 344.6 | route-7, clock report |
+| Insertion delay at SS, capture | 320 to 350 ps mean | seq_clk 327.2, pclk 336.4, cfg_clk 340.2 | route-7, clock report |
+| Clock skew | 80 ps per domain | 44.3 ps worst | route-7, clock report |
+| Static IR drop | 3% per rail | VDD 2.09%, VSS 1.48% | signoff-7 |
+| Routing and DRC | no marker, no violation | none, none (258 rules, 56 of 276 windows) | signoff-7 |
+| Power at TT, workload | (reported) | 174.5 mW | signoff-7 |
+| Cells | about 50,000 placed | 89,437 with 5,784 hold buffers, 88,516 fill | route-7 |
 
 The SRAM views are typical-only, so their timing carries a 10% derate and
 rests on an abstract model. The DRC deck samples windows of the die; its
@@ -100,12 +100,17 @@ content of its inputs changes.
   2.5 or 5 GT/s (the specification, section Scope).
 - The SRAM clock pins lead their domain mean by up to 23 ps (deskew SRAMs,
   at SS), and one microcode bank is 12.7 ps late, against the planned 50 ps
-  lead (route-6), so hold repair covers the SRAM inputs.
+  lead (route-7), so hold repair covers the SRAM inputs (15 of 4,427 hold
+  buffers at the tree stage).
 - The ECO stage works by threshold swaps only (setup, and slow edges).
   Hold misses on the routed layout would need new cells and wires; the
   incremental reroute that an earlier ECO tried stopped with broken
   connectivity on route-2.
-- `make views` ran on route-6's final database in its build folder, not from
-  an empty one.
+- Commit d9ef8a4 turned the repeated `scan_in` hold repair into one
+  procedure. Restarted at the tree stage, it gave route-7's tree databases
+  byte for byte and the same DEF and route guides at global route, but
+  detailed routing and sign-off have not been run at that commit.
+- On the machine of route-7, `make signoff` from an empty folder took 4 hours
+  43 minutes, 88 minutes of it in detailed routing and 65 in the command.
 - About 89,000 placed cells against the planned 50,000 (ASAP7's small cells;
   the area matches the plan).
