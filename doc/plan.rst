@@ -855,8 +855,8 @@ transmit pattern register as a packed array, which the rtl check needed). At
 that commit ``signoff run --only lock,design,bench,coverage,mutants`` passes:
 the bench's 18 runs, 99.19% of lines and 98.40% of branches covered, and 30
 of 30 mutants and 20 of 20 in control logic caught. The rtl check passes on
-the synthesized netlist and on the final ones of route-3, route-4, route-5
-and route-6. A later change to the RTL needs a reason from a report, a
+the synthesized netlist and on the final ones of route-3, route-4, route-5,
+route-6 and route-7. A later change to the RTL needs a reason from a report, a
 review or a failing test, given in its commit message and run record, and the
 outline of 229.50 x 114.75 um (die) that the 54% starting utilization gave
 stays as it is.
