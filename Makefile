@@ -51,7 +51,7 @@ FORCE:
 # A stage that fails leaves no database behind
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn scan global-place place cts global-route route eco final gds views ir-estimate signoff \
+.PHONY: all synth floorplan pdn scan global-place place cts global-route route eco final gds views ir-estimate signoff release \
   signoff-run own-checks clock-report clock-report-demo check-floorplan check-floorplan-demo ci clean FORCE
 all: final
 
@@ -157,12 +157,15 @@ ir-estimate: $(BUILD)/5_place.odb
 # joins by its name in OWN_SCRIPTS (run from the checkout, nonzero on failure).
 OWN_SCRIPTS := reset_xcheck clock_pulses clock_report
 OWN_CHECKS := $(OWN_SCRIPTS:%=script-%) floorplan-placed floorplan-routed scan-shift slvt-share
-signoff: $(BUILD)/final.gds
-	$(MAKE) --no-print-directory signoff-run; status=$$?; \
+# `make release` is the same chain with the release bars (`signoff run
+# --release`): nothing may be open.
+signoff release: $(BUILD)/final.gds
+	$(MAKE) --no-print-directory signoff-run $(if $(filter release,$@),SIGNOFF_FLAGS=--release); status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
+SIGNOFF_FLAGS :=
 signoff-run:
-	$(SIGNOFF) -j 8
+	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS)
 
 own-checks: $(OWN_CHECKS:%=check-%)
 
@@ -221,13 +224,22 @@ check-floorplan-demo: $(PLACED_DB)
 
 # CI stops after global placement, scan stitch and electrical repair, which is
 # where the stage checks for constraints, macros and supplies run.
+# Sign-off's RTL groups read no build output, so they run beside the flow:
+# eight jobs for them, four threads for the flow, on a 15-core machine. Each
+# side writes its own report folder and log; the target waits for both and
+# fails if either failed.
+CI_DIR := build/ci
 ci:
-	$(SIGNOFF) -j 8 --only lock,design,bench,coverage,mutants
-	scripts/reset_xcheck
-	scripts/clock_pulses
-	$(MAKE) global-place
-	$(SIGNOFF) --early $(BUILD)/5_1_global.odb
-	$(MAKE) check-floorplan PLACED_DB=$(BUILD)/5_1_global.odb
+	mkdir -p $(CI_DIR)
+	$(SIGNOFF) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/rtl \
+	  > $(CI_DIR)/rtl.log 2>&1 & rtl=$$!; \
+	status=0; \
+	{ scripts/reset_xcheck && scripts/clock_pulses && $(MAKE) --no-print-directory global-place \
+	  && $(SIGNOFF) -j 8 --early $(BUILD)/5_1_global.odb --out $(CI_DIR)/early \
+	  && $(MAKE) --no-print-directory check-floorplan PLACED_DB=$(BUILD)/5_1_global.odb; } || status=1; \
+	wait $$rtl || { echo "ci: sign-off RTL groups failed"; status=1; }; \
+	cat $(CI_DIR)/rtl.log; \
+	test $$status -eq 0
 
 clean:
 	rm -rf $(BUILD)
