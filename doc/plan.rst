@@ -13,8 +13,9 @@ layer (DLL). A register port on ``cfg_clk`` loads the microcode and reads the
 results.
 
 The block is one flat level, ``snipe_ltssm``, taken to an ASAP7 layout at
-850 MHz at the slow corner (SS, 0.63 V, 100 C). It has about 50,000 placed
-cells and 19 SRAMs. The ports, registers, microword, conditions, commands and
+850 MHz at the slow corner (SS, 0.63 V, 100 C). It is planned as a
+229.50 x 114.75 um die with about 85,000 placed cells at a history depth of 2
+(section Core size and history depth) and 19 SRAMs. The ports, registers, microword, conditions, commands and
 the outcome of collisions at the ports are defined in the interface
 specification and are not repeated here.
 
@@ -440,7 +441,9 @@ microcode SRAMs, in one ``seq_clk`` period at SS.
 The condition register and both microcode SRAMs share one clock leaf, so the
 skew term will be far below 80 ps in practice, and the margin goes to the
 wire. The slack of the loop after placement is given in the record of the
-first placement run.
+first placement run. On the routed layout of route-7 the loop has 234.9 ps of
+slack at SS, from bank 0's read data to bank 1's address pins (section Clock
+insertion delay and the designed pclk tree gives the SRAM clock offsets).
 
 Receive latency
 ~~~~~~~~~~~~~~~
@@ -575,12 +578,62 @@ alone. The functional branch into the test mux therefore gets a matched delay
 of about 45 ps, added in the clock-tree stage, so that both modes arrive in
 the same window and the 80 ps controller budget holds in each.
 
-The deskew SRAM clock pins are taken from the tree about 50 ps ahead of the
-registers that drive them. This meets the SRAMs' 50 ps hold without buffers on
-their inputs and gives the read path the same 50 ps. Macro clock pins are
-left out of the register skew figure and are checked against this offset
-instead. The measured insertion delay and skew are given in the record of the
+The SRAM clock pins are taken from the tree level with the registers that
+drive them, or a little ahead. Each SRAM clock pin gets a ``BUFx12f`` tapped
+higher in its branch, and the hold repair covers the SRAM inputs like any
+other register input. Macro clock pins are left out of the register skew
+figure. The measured insertion delay and skew are given in the record of the
 clock-tree run.
+
+The plan had the deskew SRAM clock pins 50 ps ahead, to meet the SRAMs' 50 ps
+hold without buffers on their inputs and to give the read path 50 ps more. We
+did not build that lead, because the hold it would save is small and the
+paths into the SRAMs have less setup margin than the read paths. On the
+tree-stage database of route-7, 15 of the 4,427 hold buffers sit on paths into
+the 1,854 SRAM input pins. The routed layout of route-7 gives, at SS in the
+functional and capture modes alike (``scripts/sram_paths.tcl`` and the clock
+report):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - SRAMs
+     - Clock pin against the domain mean, ps
+     - Input hold at FF, ps
+     - Input setup at SS, ps
+     - Read data setup at SS, ps
+   * - 16 deskew (``wclk`` and ``rclk``)
+     - 0.1 to 23.4 ahead
+     - 10.9 to 24.4
+     - 188.0 to 281.6
+     - 253.6 to 317.0
+   * - Microcode bank 0
+     - 2.4 ahead
+     - 14.5
+     - 304.9
+     - 234.9
+   * - Microcode bank 1
+     - 12.7 late
+     - 14.7
+     - 234.9
+     - 276.8
+   * - Results
+     - 28.7 ahead
+     - 22.1
+     - 712.7
+     - 741.2
+
+A 50 ps lead would take 50 ps from the deskew write and read-address paths,
+whose worst is 188.0 ps, and give it to read paths that already have 253.6 ps.
+
+Microcode bank 1 clocks 12.7 ps after the ``seq_clk`` mean and 15.1 ps after
+bank 0. The sequencer loop starts at bank 0's read data and ends at both
+banks' address pins, so the late clock at bank 1 adds 15.1 ps to the loop's
+worst path (bank 0 ``rd_out[9]`` to bank 1 ``addr_in[1]``, 234.9 ps of slack
+at SS), which would otherwise end near 220 ps. It costs bank 1's input hold
+and its read data paths, which carry command data out of the loop, 12.7 ps
+each, and both keep the margins in the table. We left it as it is.
 
 As built, the ``pclk`` tree differs from this plan in three ways. The trunk is
 one ruled net at double spacing and normal width (the deck allows no even
@@ -589,10 +642,7 @@ wire no less resistance) from a ``BUFx24`` beside the test mux to the
 builder's root buffer 160 um east, with no buffer between, and the builder's
 H-tree below it has six levels. Clock nets are routed from M5 up, so their
 horizontal runs take M6 rather than M4. The tree and the controller cells are
-SLVT. The SRAM clock pins each get a ``BUFx12f`` tapped higher in their
-branch, which brings them level with their registers or a few tens of ps
-ahead, short of the planned 50 ps, so the hold repair still covers the SRAM
-inputs. The condition register is held beside the microcode banks by a
+SLVT. The condition register is held beside the microcode banks by a
 placement region and has one leaf buffer of its own; each microcode bank has
 a ``BUFx12f`` beside its clock pin on the same parent net, so the register
 and both banks are one branch point below one net, each behind one buffer (a
