@@ -147,6 +147,36 @@ views: $(BUILD)/final.gds $(BUILD)/final.odb flow/views.tcl
 	rm -f $(VIEWS)/*.slow.spef $(VIEWS)/*.fast.spef
 	ls -l $(VIEWS)
 
+# Abstract of the hand-off views against the interface specification and the floorplan
+check-abstract:
+	scripts/check_abstract $(VIEWS)/snipe_ltssm.lef
+
+# The abstract check must fail on a LEF with one PIPE pin moved north, one with an M7
+# shape in a band and one with a line that it cannot read (tests/cases/break_abstract.tcl).
+ABSTRACT_DEMO := build/checks/abstract_demo
+check-abstract-demo:
+	mkdir -p $(ABSTRACT_DEMO)
+	for fault in pin_edge band unreadable; do \
+	  tclsh tests/cases/break_abstract.tcl $(VIEWS)/snipe_ltssm.lef $(ABSTRACT_DEMO)/$$fault.lef $$fault || exit 1; \
+	  scripts/check_abstract $(ABSTRACT_DEMO)/$$fault.lef > $(ABSTRACT_DEMO)/$$fault.log 2>&1 && exit 1; \
+	  grep '^FAIL' $(ABSTRACT_DEMO)/$$fault.log || exit 1; \
+	done
+
+# Floorplan picture for the README, from the final database without routing
+floorplan-image: $(BUILD)/floorplan.png
+$(BUILD)/floorplan.png: $(BUILD)/final.odb flow/floorplan_image.tcl flow/floorplan_image.py flow/image.py
+	IMAGE_DB=$< IMAGE_BOXES=$(BUILD)/floorplan.boxes $(OPENROAD) flow/floorplan_image.tcl \
+	  > $(BUILD)/floorplan_image.log 2>&1 || { tail -20 $(BUILD)/floorplan_image.log; exit 1; }
+	klayout -zz -rd boxes=$(BUILD)/floorplan.boxes -rd png=$@ -r flow/floorplan_image.py
+
+# The picture's script must stop on a database without the M7 bands
+# (tests/cases/remove_m7_bands.tcl); this target passes only if it does.
+floorplan-image-demo: $(BUILD)/final.odb
+	GOOD_DB=$< BAD_DB=$(BUILD)/no_bands.odb $(OPENROAD) tests/cases/remove_m7_bands.tcl
+	IMAGE_DB=$(BUILD)/no_bands.odb IMAGE_BOXES=$(BUILD)/no_bands.boxes $(OPENROAD) flow/floorplan_image.tcl \
+	  > $(BUILD)/no_bands.log 2>&1; test $$? -ne 0
+	grep 'FLW-0090' $(BUILD)/no_bands.log
+
 # Static IR estimate of the placed database, to compare grids before routing
 ir-estimate: $(BUILD)/5_place.odb
 	$(OPENROAD) flow/ir_estimate.tcl 2>&1 | grep -v 'STA-1111\|STA-1140' | tee $(BUILD)/ir_estimate.log; test $${PIPESTATUS[0]} -eq 0
@@ -249,4 +279,4 @@ reset-xcheck:
 	scripts/reset_xcheck
 clock-pulses:
 	scripts/clock_pulses
-.PHONY: reset-xcheck clock-pulses own-checks-demo
+.PHONY: reset-xcheck clock-pulses own-checks-demo check-abstract check-abstract-demo floorplan-image floorplan-image-demo

@@ -5,9 +5,61 @@ Snipe-LTSSM is delivered as one hard block, ``snipe_ltssm``, that holds the
 link-training sequencer and the 16-lane ordered-set layer of the x16 port. It
 sits between the PHY, which abuts its south edge over PIPE, and the data link
 layer on its north edge. Firmware reaches it through the register port on the
-west edge, where the clocks, resets and test ports also enter. The ports and
-registers are defined in the interface specification, and the design is
+west edge, where the clocks, resets and test ports also enter. The die is
+229.50 x 114.75 um (26,335 um2) and the block routes on M1 to M7. The ports
+and registers are defined in the interface specification, and the design is
 described in the specification and floorplan document.
+
+Unless a figure names another run, it comes from route-7, the layout of
+record, and from its sign-off run signoff-7. The release run will give these
+figures again.
+
+Hand-off views
+--------------
+
+``make views`` builds every file below in ``build/views/`` from the final
+database, one OpenROAD session for each mode and corner (``flow/views.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - File
+     - Contents
+     - Checked by
+   * - ``snipe_ltssm.gds``
+     - Layout, standard cells merged, SRAM cells as the platform gives them
+     - ``make signoff`` (drc and lvs, on the same GDS)
+   * - ``snipe_ltssm.lef``
+     - Abstract with the signal pins, the M7 supply pins, obstructions on M1
+       to M7, and the top's M7 bands left open
+     - ``scripts/check_abstract build/views/snipe_ltssm.lef``
+   * - ``snipe_ltssm.v``
+     - Final netlist with the scan chains
+     - none of its own
+   * - ``snipe_ltssm.spef``
+     - Extracted parasitics. The platform has one set of extraction rules,
+       so one file serves both corners.
+     - none of its own
+   * - ``snipe_ltssm_MODE_SS.sdc``, ``snipe_ltssm_MODE_FF.sdc``
+     - Stand-alone constraints for ``func``, ``shift`` and ``capture`` at
+       each corner, with the port budgets written as numbers
+       (``flow/handoff_sdc.tcl``)
+     - ``make check-handoff-sdc``
+   * - ``snipe_ltssm_MODE_SS.lib``, ``snipe_ltssm_MODE_FF.lib``
+     - Timing model for each mode at SS and FF, one corner and one mode per
+       session
+     - ``make compare-models``
+
+The netlist and the SPEF are written from the final database that
+``make signoff`` judges, but no check reads the files themselves.
+
+The abstract check reads the LEF against the port tables of the interface
+specification and the floorplan. Every port must be a pin on its edge and
+layer, with no extra pin, the lanes must run west to east, every M7 band must
+be free of M7 shapes, VDD and VSS must be regular M7 straps across the core,
+and M1 to M7 must carry obstructions with nothing above M7. On route-7's LEF
+it passes all 83 items.
 
 Scope
 -----
@@ -55,11 +107,100 @@ the PHY to the west edge. Every crossing inside the block is synchronized,
 and no timing relation between the clocks is assumed.
 
 The target insertion delay from each clock port to the block's registers is
-350 ps at SS, the block's on-chip clock controllers included. The block holds the
-mean arrival between 320 and 350 ps in the functional and capture modes,
-with at most 80 ps of skew in each domain. The top balances its other blocks
-to the same 350 ps. The measured values are given in the record of the
-block's clock-tree run.
+350 ps at SS, the block's on-chip clock controllers included. The block holds
+the mean arrival between 320 and 350 ps in the functional and capture modes,
+with at most 80 ps of skew in each domain, and the top balances its other
+blocks to the same 350 ps. The clock report of route-7 (``scripts/clock_report``
+on the final database, with extracted parasitics) measured at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 12 12 12 12 16
+
+   * - Mode
+     - Domain
+     - Clock
+     - Mean, ps
+     - Min, ps
+     - Max, ps
+     - Skew, ps
+     - Registers
+   * - ``func``
+     - ``seq_clk``
+     - ``seq_clk``
+     - 326.6
+     - 302.5
+     - 345.3
+     - 42.8
+     - 1,009
+   * - ``func``
+     - ``pclk``
+     - ``pclk``
+     - 336.9
+     - 319.8
+     - 364.1
+     - 44.3
+     - 12,556
+   * - ``func``
+     - ``cfg_clk``
+     - ``cfg_clk``
+     - 344.6
+     - 337.4
+     - 350.5
+     - 13.1
+     - 193
+   * - ``capture``
+     - ``seq_clk``
+     - ``seq_clk``
+     - 327.2
+     - 303.1
+     - 345.8
+     - 42.7
+     - 1,009
+   * - ``capture``
+     - ``pclk``
+     - ``pclk``
+     - 336.4
+     - 319.3
+     - 363.6
+     - 44.3
+     - 12,556
+   * - ``capture``
+     - ``cfg_clk``
+     - ``scan_clk``
+     - 340.2
+     - 333.0
+     - 346.1
+     - 13.1
+     - 193
+   * - ``shift``
+     - ``seq_clk``
+     - ``scan_clk``
+     - 297.4
+     - 273.3
+     - 316.0
+     - 42.7
+     - 1,009
+   * - ``shift``
+     - ``pclk``
+     - ``scan_clk``
+     - 305.3
+     - 288.2
+     - 332.5
+     - 44.3
+     - 12,556
+   * - ``shift``
+     - ``cfg_clk``
+     - ``scan_clk``
+     - 340.2
+     - 333.0
+     - 346.1
+     - 13.1
+     - 193
+
+Skew is the maximum less the minimum arrival over the domain's registers.
+The SRAM clock pins are left out of it. The 320 to 350 ps window does not
+apply in shift, where every domain runs on ``scan_clk``.
 
 Resets
 ------
@@ -70,9 +211,8 @@ released alone, at any time and in any order, and no release sequence is
 needed between them. A reset needs no running clock while it is low. The
 domain is reset on the first edges of its clock once the clock runs, and the
 other domains see it as out of reset only after it has been reset and
-released on a running clock. The
-interface specification, section Resets of one domain, gives what each reset
-does.
+released on a running clock. The interface specification, section Resets of
+one domain, gives what each reset does.
 
 While a domain is in reset, the ports behind it accept no transfer:
 ``dll_rx_valid`` and ``dll_tx_ready`` are low during a ``pclk`` reset,
@@ -102,9 +242,14 @@ should therefore avoid ``pclk`` registers until the rate change is complete.
 Port timing budgets
 -------------------
 
-External delays are measured from the mean clock arrival at the block's
-registers, so they hold when the top's registers on the other side have the
-same 350 ps insertion delay. Inputs are driven by ``BUFx4_ASAP7_75t_R``.
+External delays count from the mean clock arrival at the block's registers,
+so they hold when the top's registers on the other side have the same
+insertion delay. In the block's own constraints the arrival is taken from the
+layout during timing. The hand-off SDC writes it as a number for each mode
+and corner, so the top needs neither the layout nor our scripts to read it.
+For example, with the ``pclk`` mean arrival of 336.9 ps at SS in ``func``, a
+PIPE input may reach its pin up to about 737 ps after the ``pclk`` edge at the
+block's ``pclk`` pin. Inputs are driven by ``BUFx4_ASAP7_75t_R``.
 
 .. list-table::
    :header-rows: 1
@@ -135,13 +280,13 @@ same 350 ps insertion delay. Inputs are driven by ``BUFx4_ASAP7_75t_R``.
      - 2.5 ns
      - 10 fF
    * - West
-     - ``scan_in``, ``scan_out``, ``scan_en``
+     - ``scan_in``, ``scan_out``
      - ``scan_clk``
      - 2.5 ns
      - 2.5 ns
      - 10 fF
    * - West
-     - ``test_mode``, ``test_at_speed``
+     - ``test_mode``, ``scan_en``, ``test_at_speed``
      - none
      - static
      - none
@@ -153,9 +298,11 @@ same 350 ps insertion delay. Inputs are driven by ``BUFx4_ASAP7_75t_R``.
      - none
      - none
 
-The budgets hold in all three modes, at SS for setup and at SS and FF for
-hold. ``pclk`` budgets are met at 1.0 GHz, so they also hold at the lower
-rates.
+Minimum delays are 0 ps. The budgets hold in all three modes, at SS for setup
+and at SS and FF for hold. In shift every port is timed against ``scan_clk``,
+and in capture the register port is too, since the ``cfg_clk`` domain then
+runs on ``scan_clk``. ``pclk`` budgets are met at 1.0 GHz, so they also hold
+at the lower rates.
 
 Test
 ----
@@ -185,88 +332,217 @@ Test
      - 1
      - ``seq_clk`` and ``pclk`` at speed, ``scan_clk``
 
-The reset ports are held high in shift and capture. In capture, each of the
-``seq_clk`` and ``pclk`` controllers gives one launch and one capture pulse of
-its functional clock, starting a few cycles after ``scan_en`` falls. The block
-has 48 scan chain ports (``scan_in`` and ``scan_out``). Each chain holds at
-most 600 flops of one clock domain, and unused ``scan_out`` ports are tied
-low. The chain count and lengths are given in the run record of scan
-insertion. Crossings between domains are not tested at speed.
+The reset ports are held high in shift and capture. A pattern runs as
+follows:
+
+#. With ``test_mode`` and ``scan_en`` high, the tester shifts on
+   ``scan_clk``. Every scan flop is on ``scan_clk`` in this mode.
+#. It stops ``scan_clk`` low and lowers ``scan_en``.
+#. Each of the ``seq_clk`` and ``pclk`` controllers sees ``scan_en`` fall
+   through a synchronizer and passes one launch and one capture pulse of its
+   free-running clock, one period apart, about four cycles later. With
+   ``test_at_speed`` low they pass no pulse.
+#. The ``cfg_clk`` domain captures on a ``scan_clk`` pulse given while
+   ``scan_en`` is low.
+#. The tester raises ``scan_en`` and shifts the result out while the next
+   pattern goes in.
+
+The clock-pulse check (``make clock-pulses``) runs the first three steps,
+with ``scan_clk`` held low, and waits 60 ns between the fall and the rise of
+``scan_en``. Crossings between domains are not tested at speed.
+
+The block has 48 scan chains, each with its own ``scan_in`` and ``scan_out``
+port, and each within one clock domain. Route-7's final database holds
+13,731 scan flops (floorplan and scan check, and the scan shift simulation):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 20 44
+
+   * - Chains
+     - Domain
+     - Flops each
+     - Note
+   * - 0 to 42
+     - ``pclk``
+     - 291 or 292
+     - Chains 0, 4, 9, 14, 19, 23, 28, 33 and 38 have 291 flops and
+       deliver the inverse of the bit shifted in
+   * - 43 to 46
+     - ``seq_clk``
+     - 250
+     -
+   * - 47
+     - ``cfg_clk``
+     - 184
+     -
+
+Every scan flop is an ``SDFH`` cell, which drives the chain from its
+inverting output, so a chain with an odd number of flops inverts. The
+longest chain takes 292 ``scan_clk`` cycles to load. The 43 registers of the
+clock controllers and the reset synchronizers are not on a chain.
 
 Physical integration
 --------------------
 
-The block is a rectangle twice as wide as it is tall, near 220 x 110 um. Its
-final size is given in the README. Pins are on three edges:
+The block is 229.50 x 114.75 um. Its pins are on three edges, and each edge
+carries one interface. Lane columns are 11.10 um wide from x = 49.73 um to the
+core's east edge (floorplan check of route-7). Positions below are pin
+centers in route-7's LEF, as read by ``scripts/check_abstract``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 46 40
+   :widths: 10 24 10 10 46
 
    * - Edge
      - Ports
+     - Pins
+     - Layer
      - Order
    * - South
      - ``pipe_*``
-     - Lane 0 at the west end to lane 15 at the east, each lane's pins within
-       its column, matching the PHY's lane order
+     - 1,538
+     - M5
+     - Lane 0 at the west end to lane 15 at the east, 96 pins of each lane
+       within its column, from x = 51.32 to 225.66 um. ``pipe_rate`` is in
+       lane 7's column.
    * - North
      - ``dll_*``
+     - 1,032
+     - M5
      - Each lane's 32 receive and 32 transmit bits above its column, in the
-       same order
+       same order, from x = 54.40 to 222.68 um. The eight shared DLL pins
+       are in lane 7's column.
    * - West
      - Clocks, resets, ``cfg_*``, ``scan_*``, ``test_*``
-     - Grouped by interface
+     - 186
+     - M4
+     - From y = 90.40 to 111.52 um, in the order the pin placer chose, so
+       one interface's pins are not always together. The LEF gives each pin.
+   * - East
+     - none
+     - 0
+     -
+     -
 
-The block routes on M1 to M7. A third of the M7 tracks is kept for the top
-level in evenly spaced vertical bands that are blocked inside the block and
-open in its LEF, so the top can route north-south across the block in those
-bands. The block's M7 straps outside the bands are its supply pins. M8 and
-above are free for the top.
+A third of the M7 tracks (1,200 of 3,586 in route-7's floorplan check) is
+kept for the top in vertical bands that run the full height of the block. The top can route north and south across the block
+in these bands, and the block has no M7 shape in them. M8 and above are free
+for the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where (um, from the die's origin)
+   * - Top's M7 bands
+     - 24 bands from x = 9.6k to 9.6k + 3.168 (k = 0 to 23, the last from
+       220.800 to 223.968), 50 tracks each at a pitch of 9.6 um. The LEF has
+       no M7 shape closer than 0.032 um to a band, and the M7-free span
+       around each band is 3.36 to 5.86 um wide.
+   * - VSS straps, M7
+     - 24 straps 0.544 um wide from x = 4.256 + 9.6k (k = 0 to 23), from
+       y = 2.151 to 112.599
+   * - VDD straps, M7
+     - 23 straps 0.544 um wide from x = 7.456 + 9.6k (k = 0 to 22), from
+       y = 2.151 to 112.599
+   * - Signal pins
+     - M4 on the west edge, M5 on the south and north edges
+   * - Obstructions
+     - M1 to M7, nothing above M7
+
+The M7 straps are the block's supply pins. The top connects its grid to them
+from M8 along their length. The abstract's obstructions are the block's own
+drawn shapes, so a router reading the LEF sees gaps between them on M1 to M6.
+We expect the top to route over the block only in the M7 bands and on M8 and
+above.
 
 The SRAMs are the ASAP7 platform's abstract models (``fakeregfile_32x46``,
-``fakeram_256x64`` and ``fakeram7_256x32``). Their GDS cells are empty, and
-their Liberty has typical timing only, which the block derates by 10% at the
-slow corner. Timing figures that rest on them are estimates.
+``fakeram_256x64`` and ``fakeram7_256x32``). Their GDS cells are empty.
 
 Power
 -----
 
-The block's static IR drop is held to 3% per rail, with the drop analysis fed
-over its M7 supply pins as the top connects them. The drops of the block and
-of the top's grid down to those pins add. The top therefore budgets its own
-grid for the chip's limit less the block's measured drop, which is given by
-the block's sign-off run. The analysis takes 2 mW for each deskew SRAM, 3 mW
-for each microcode SRAM and 1.5 mW for the results SRAM, with the
-standard-cell power from the workload simulation.
+The block draws 174.46 mW at TT on the workload run (``test=workload``,
+``func`` mode), of which 134.98 mW is in the 19 SRAMs. Each SRAM's power is
+its Liberty power plus the figure that the specification gives for the
+analysis, which is 2 mW for each deskew SRAM, 3 mW for each microcode SRAM
+and 1.5 mW for the results SRAM.
 
-Hand-off views
---------------
-
-``make views`` builds the views below in ``build/views/`` from the final
-database (``flow/views.tcl``, one OpenROAD session for each mode and corner).
+The sign-off ``ir`` check solves the static drop on each rail at that power,
+at the 0.7 V typical supply, with the rail fed as an ideal source over the
+whole length of each of its M7 straps:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 12 14 14 60
 
-   * - File
-     - Contents
-   * - ``snipe_ltssm.gds``
-     - Layout, standard cells merged, SRAM cells as the platform gives them
-   * - ``snipe_ltssm.lef``
-     - Abstract with pins, obstructions on M1 to M7, the M7 supply pins, and
-       the top's M7 bands left open
-   * - ``snipe_ltssm_MODE_SS.lib``, ``snipe_ltssm_MODE_FF.lib``
-     - Timing model for each mode (``func``, ``shift``, ``capture``) at SS
-       and FF, written one corner and one mode per session from constraints
-       without a driving cell on the clock ports, so the top does not count
-       that driver in every arc
-   * - ``snipe_ltssm.v``
-     - Final netlist with scan chains
-   * - ``snipe_ltssm.spef``
-     - Extracted parasitics. The platform has one set of extraction rules,
-       so there is one file for both corners
-   * - ``snipe_ltssm_MODE.sdc``, ``common.sdc``
-     - The block's constraints for ``func``, ``shift`` and ``capture``, as
-       used for sign-off
+   * - Rail
+     - Drop
+     - Limit
+     - Worst point
+   * - VDD
+     - 2.09% (14.6 mV)
+     - 3%
+     - Deskew SRAM of lane 15, at (224.28, 94.94) um
+   * - VSS
+     - 1.48% (10.3 mV)
+     - 3%
+     - Deskew SRAM of lane 2, at (75.02, 94.18) um
+
+The drops of the block and of the top's grid down to the M7 straps add. The
+top's own grid therefore gets the chip's limit less 2.09% on VDD and less
+1.48% on VSS. If the top plans against the block's 3% limit instead of the
+measured drop, it gets the chip's limit less 3% on each rail. Because the
+analysis feeds every strap along its full length, the top must connect every
+strap, with vias spread along it. A strap reached at one end only would give
+a larger drop than these figures.
+
+Timing models
+-------------
+
+The six Liberty models describe the block at its ports only. Their arcs
+count from the clock pins, so they carry the block's own insertion delay
+(means of 327 to 345 ps at SS), and the top adds no latency for the block's
+tree in timing. In its clock tree, the top treats each clock pin of the block
+as a sink as deep as the mean arrival in the clock table. The models also
+give a minimum and maximum clock tree path for each clock pin. For
+``seq_clk`` and ``pclk`` the minimum, about 23 ps at SS, comes from the clock
+controllers' own flops at the root, which drive no port, so the top must not
+balance to it. The crossings between the block's asynchronous clocks are
+inside the block and are not in the models. They are covered by the block's
+sign-off. Paths through the SRAMs rest on the platform's typical-only views,
+which the block derates by 10% each way at SS and FF.
+
+``make compare-models`` compares each model with the block's flat timing in
+the same mode and corner. The record of the release run gives the
+comparison.
+
+.. The comparison table of make compare-models goes here.
+
+Estimates
+---------
+
+Some figures rest on models or samples rather than on the whole layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Why it is an estimate
+   * - Timing on paths through the SRAMs, in sign-off and in the models
+     - The SRAM views are typical only, with a 10% derate in place of
+       corners
+   * - DRC
+     - The deck ran 258 rules on 56 of the die's 276 windows, drawn by its
+       seed. The rest of the die was not checked by the deck, and the SRAM
+       cells have no layout.
+   * - LVS
+     - The platform has no LVS deck. The GDS's metal and vias were traced to
+       the cells' pins, and no device was extracted.
+   * - Power and IR drop
+     - The SRAM powers are the given figures added to their Liberty power,
+       and the activity comes from a simulation without cell delays, so
+       glitch power is left out
