@@ -134,18 +134,45 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 # abstract, netlist, parasitics, the constraints, and a timing model for each
 # mode at SS and FF, each written in a session of its own.
 VIEWS := build/views
-views: $(BUILD)/final.gds $(BUILD)/final.odb flow/views.tcl
+# The SDC files stand alone, one for each mode and corner, with each port
+# budget's latency written as a number (flow/handoff_sdc.tcl).
+views: $(BUILD)/final.gds $(BUILD)/final.odb flow/views.tcl flow/handoff_sdc.tcl
 	mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $(VIEWS)/snipe_ltssm.gds
-	cp constraints/common.sdc $(VIEWS)/common.sdc
-	for mode in $(FLOW_MODES); do cp constraints/$$mode.sdc $(VIEWS)/snipe_ltssm_$$mode.sdc || exit 1; done
 	VIEWS_DIR=$(VIEWS) VIEW_MODE=physical VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(VIEWS)/physical.log 2>&1 || { tail -20 $(VIEWS)/physical.log; exit 1; }
 	for corner in slow fast; do for mode in $(FLOW_MODES); do \
 	  VIEWS_DIR=$(VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(VIEWS)/$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
 	done; done
+	for corner in slow fast; do for mode in $(FLOW_MODES); do \
+	  VIEWS_DIR=$(VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/handoff_sdc.tcl > $(VIEWS)/$${mode}_$${corner}_sdc.log 2>&1 \
+	    || { tail -20 $(VIEWS)/$${mode}_$${corner}_sdc.log; exit 1; }; \
+	done; done
 	rm -f $(VIEWS)/*.slow.spef $(VIEWS)/*.fast.spef
 	ls -l $(VIEWS)
+
+# Hand-off SDC read with the hand-off netlist and SPEF, against the flow's own timing
+check-handoff-sdc:
+	VIEWS_DIR=$(VIEWS) OUT_DIR=build/checks/handoff_sdc scripts/check_handoff_sdc
+
+# The check must fail on a hand-off SDC with the PIPE input budget 5 ps late.
+check-handoff-sdc-demo:
+	GOOD_SDC=$(VIEWS)/snipe_ltssm_func_SS.sdc BAD_SDC=build/checks/handoff_sdc_bad/snipe_ltssm_func_SS.sdc tclsh tests/cases/shift_budget.tcl
+	CHECK_MODES=func CHECK_CORNERS=slow HANDOFF_SDC_DIR=build/checks/handoff_sdc_bad OUT_DIR=build/checks/handoff_sdc_demo \
+	  scripts/check_handoff_sdc > build/checks/handoff_sdc_demo.log 2>&1; test $$? -ne 0
+	grep 'pipe_in setup' build/checks/handoff_sdc_demo.log
+
+# Timing models against the flat timing of the final database, one session
+# for each mode and corner, two at a time
+compare-models: $(BUILD)/final.odb
+	scripts/compare_models.py --views $(VIEWS) --out build/checks/model_compare
+
+# The comparison must fail on a func SS model with one setup arc removed
+compare-models-demo:
+	tests/cases/break_timing_model.py $(VIEWS) build/checks/model_compare_bad
+	scripts/compare_models.py --views build/checks/model_compare_bad --flat build/checks/model_compare \
+	  --out build/checks/model_compare_bad > build/checks/model_compare_bad.log 2>&1; test $$? -ne 0
+	grep 'FAIL pipe_rx_data\[0\]: no setup arc' build/checks/model_compare_bad.log
 
 # Abstract of the hand-off views against the interface specification and the floorplan
 check-abstract:
@@ -279,4 +306,4 @@ reset-xcheck:
 	scripts/reset_xcheck
 clock-pulses:
 	scripts/clock_pulses
-.PHONY: reset-xcheck clock-pulses own-checks-demo check-abstract check-abstract-demo floorplan-image floorplan-image-demo
+.PHONY: reset-xcheck clock-pulses own-checks-demo check-abstract check-abstract-demo check-handoff-sdc check-handoff-sdc-demo compare-models compare-models-demo floorplan-image floorplan-image-demo
