@@ -136,18 +136,22 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 VIEWS := build/views
 # The SDC files stand alone, one for each mode and corner, with each port
 # budget's latency written as a number (flow/handoff_sdc.tcl).
+# The six model sessions run side by side, then the six SDC sessions, one
+# thread each.
+VIEW_OPENROAD := openroad -no_init -exit -threads 1
 views: $(BUILD)/final.gds $(BUILD)/final.odb flow/views.tcl flow/handoff_sdc.tcl
 	mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $(VIEWS)/snipe_ltssm.gds
 	VIEWS_DIR=$(VIEWS) VIEW_MODE=physical VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(VIEWS)/physical.log 2>&1 || { tail -20 $(VIEWS)/physical.log; exit 1; }
-	for corner in slow fast; do for mode in $(FLOW_MODES); do \
-	  VIEWS_DIR=$(VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(VIEWS)/$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
-	done; done
-	for corner in slow fast; do for mode in $(FLOW_MODES); do \
-	  VIEWS_DIR=$(VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/handoff_sdc.tcl > $(VIEWS)/$${mode}_$${corner}_sdc.log 2>&1 \
-	    || { tail -20 $(VIEWS)/$${mode}_$${corner}_sdc.log; exit 1; }; \
-	done; done
+	for script in views handoff_sdc; do \
+	  pids=""; \
+	  for corner in slow fast; do for mode in $(FLOW_MODES); do \
+	    VIEWS_DIR=$(VIEWS) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEW_OPENROAD) flow/$$script.tcl \
+	      > $(VIEWS)/$${mode}_$${corner}_$$script.log 2>&1 & pids="$$pids $$!"; \
+	  done; done; \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  [ $$status -eq 0 ] || { grep -l 'ERROR' $(VIEWS)/*_$$script.log; exit 1; }; \
+	done
 	rm -f $(VIEWS)/*.slow.spef $(VIEWS)/*.fast.spef
 	ls -l $(VIEWS)
 
