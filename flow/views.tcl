@@ -51,10 +51,6 @@ if {$mode == "physical"} {
 } else {
   read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
-
-  # The model's output tables take the top's load on top of the arrival they
-  # start from, so the constraint loads come off first or they count twice.
-  set_load 0 [all_outputs]
   write_timing_model -library_name snipe_ltssm_${mode}_$process $out/snipe_ltssm_${mode}_$process.lib
   if {![file exists $out/snipe_ltssm_${mode}_$process.lib]} {
     utl::error FLW 61 "snipe_ltssm_${mode}_$process.lib was not written"
