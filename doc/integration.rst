@@ -515,11 +515,77 @@ inside the block and are not in the models. They are covered by the block's
 sign-off. Paths through the SRAMs rest on the platform's typical-only views,
 which the block derates by 10% each way at SS and FF.
 
-``make compare-models`` compares each model with the block's flat timing in
-the same mode and corner. The record of the release run gives the
-comparison.
+``make compare-models`` compares every arc of each model with the block's
+flat timing in the same mode and corner (about 8,030 arcs a model). Two
+things separate them, and with both taken out every arc agrees within
+0.001 ps:
 
-.. The comparison table of make compare-models goes here.
+* The models carry no derate. ``write_timing_model`` sets the block's 5% OCV
+  (10% on the SRAMs) aside, so the arcs are optimistic by about 5% of the
+  data delay and the clock latency. The top must apply its own OCV derates
+  to the block's arcs as to any cell's.
+* The clock-to-output tables count the output load twice. The arrival that
+  each table starts from already drives the constraint load (4 fF on PIPE,
+  10 fF elsewhere), and the table adds the load again from the pin's own
+  capacitance. At those loads this adds 8.6 to 80.1 ps at SS and 4.4 to
+  36.7 ps at FF. Taking the loads off before the model is written did not
+  change the models, so this stays open.
+
+The largest difference, model minus flat with the block's derates, in ps
+(func; shift and capture are within 2 ps of it):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Setup or clock-to-output, SS
+     - Hold, SS
+     - Setup or clock-to-output, FF
+   * - PIPE inputs (656)
+     - -26.7
+     - -27.2
+     - -15.9
+   * - DLL inputs (513)
+     - -31.8
+     - -32.4
+     - -18.6
+   * - Register port inputs (46)
+     - -37.2
+     - -28.2
+     - -21.3
+   * - Test inputs (51)
+     - -51.0
+     - -50.0
+     - -26.2
+   * - PIPE outputs (882)
+     - -16.4
+     -
+     - -11.0
+   * - DLL outputs (519)
+     - +52.3
+     -
+     - +19.6
+   * - Register port outputs (34)
+     - +51.2
+     -
+     - +20.0
+   * - Test outputs (48)
+     - +45.7
+     -
+     - +17.3
+
+Each model gives one clock-to-output per arc, the late one. It exceeds the
+flat early arrival by a median of 39 ps and up to 142 ps (``dll_rx_valid``)
+at FF, and by a median of 70 ps and up to 265 ps (``cfg_ack``) at SS, so hold
+at the top's registers that the block's outputs feed reads optimistic with
+the models. The top should check that hold with the hand-off SDC and
+netlist, or add the difference as margin. ``scan_en`` and ``test_mode`` have no arc,
+since each mode holds them constant, and ``VDD`` and ``VSS`` appear as plain
+input pins. The block bounds its resets, ``test_at_speed``, ``scan_in`` and
+``scan_out`` by ``set_max_delay`` without clock latency, while the models
+turn them into ordinary arcs that include the latency, so the top needs the
+same exceptions as the hand-off SDC.
 
 Estimates
 ---------
