@@ -159,3 +159,13 @@ FF, and area is standard-cell area over the core. Times are in ps.
      - none; DRC clean
      - 12,633 um2 of cells
      - `route_7.rst`
+   * - review-1
+     - f45bad8 (layout), 8c8de80 (bench)
+     - route-7's GDS under four more DRC draws; mutants under seeds 1 and 2, then new directed checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no marker in 178 of 276 windows (five draws)
+     - n/a
+     - `review_1.rst`
