@@ -18,7 +18,10 @@ Hand-off views
 --------------
 
 ``make views`` builds every file below in ``build/views/`` from the final
-database, one OpenROAD session for each mode and corner (``flow/views.tcl``).
+database, with one OpenROAD session for each mode and corner for the models
+(``flow/views.tcl``) and another for the SDC (``flow/handoff_sdc.tcl``).
+The first line of each SDC file names the database and run it was written
+from.
 
 .. list-table::
    :header-rows: 1
@@ -247,9 +250,13 @@ so they hold when the top's registers on the other side have the same
 insertion delay. In the block's own constraints the arrival is taken from the
 layout during timing. The hand-off SDC writes it as a number for each mode
 and corner, so the top needs neither the layout nor our scripts to read it.
-For example, with the ``pclk`` mean arrival of 336.9 ps at SS in ``func``, a
-PIPE input may reach its pin up to about 737 ps after the ``pclk`` edge at the
-block's ``pclk`` pin. Inputs are driven by ``BUFx4_ASAP7_75t_R``.
+Each budget counts from the clock arrival at the register nearest the
+domain's mean, the late arrival for a maximum delay and the early one for a
+minimum. For example, in ``func`` at SS the PIPE inputs count from 336.7 ps
+(late) and 288.8 ps (early) in route-7, so the hand-off SDC gives them
+736.7 ps as the maximum input delay and 288.8 ps as the minimum, from the
+``pclk`` edge at the block's ``pclk`` pin. An output budget is written with
+the latency taken off in the same way. Inputs are driven by ``BUFx4_ASAP7_75t_R``.
 
 .. list-table::
    :header-rows: 1
