@@ -10,9 +10,10 @@ west edge, where the clocks, resets and test ports also enter. The die is
 and registers are defined in the interface specification, and the design is
 described in the specification and floorplan document.
 
-Unless a figure names another run, it comes from route-7, the layout of
-record, and from its sign-off run signoff-7. The release run will give these
-figures again.
+Release 1.0 (run release-1.0) has the layout of route-7, shape for shape,
+and gives the same timing, clock and IR figures. Figures below name route-7
+where they were first measured there; the power is release-1.0's, whose
+workload run is longer.
 
 Hand-off views
 --------------
@@ -471,8 +472,8 @@ The SRAMs are the ASAP7 platform's abstract models (``fakeregfile_32x46``,
 Power
 -----
 
-The block draws 174.46 mW at TT on the workload run (``test=workload``,
-``func`` mode), of which 134.98 mW is in the 19 SRAMs. Each SRAM's power is
+The block draws 173.7 mW at TT on the workload run (``test=workload``,
+``func`` mode) in release-1.0, of which 135.0 mW is in the 19 SRAMs. Each SRAM's power is
 its Liberty power plus the figure that the specification gives for the
 analysis, which is 2 mW for each deskew SRAM, 3 mW for each microcode SRAM
 and 1.5 mW for the results SRAM.
@@ -609,9 +610,10 @@ Some figures rest on models or samples rather than on the whole layout:
      - The SRAM views are typical only, with a 10% derate in place of
        corners
    * - DRC
-     - The deck ran 258 rules on 56 of the die's 276 windows, drawn by its
-       seed. The rest of the die was not checked by the deck, and the SRAM
-       cells have no layout.
+     - The deck runs 258 rules on 56 of the die's 276 windows, drawn by its
+       seed. Eight draws together covered 212 windows with no marker
+       (review-1). The other 64, 34 of them over SRAMs, were not checked by
+       the deck, and the SRAM cells have no layout.
    * - LVS
      - The platform has no LVS deck. The GDS's metal and vias were traced to
        the cells' pins, and no device was extracted.

@@ -161,11 +161,21 @@ FF, and area is standard-cell area over the core. Times are in ps.
      - `route_7.rst`
    * - review-1
      - f45bad8 (layout), 8c8de80 (bench)
-     - route-7's GDS under four more DRC draws; mutants under seeds 1 and 2, then new directed checks
+     - route-7's GDS under seven more DRC draws; mutants under seeds 1 and 2, then new directed checks
      - n/a
      - n/a
      - n/a
      - n/a
-     - no marker in 178 of 276 windows (five draws)
+     - no marker in 212 of 276 windows (eight draws)
      - n/a
      - `review_1.rst`
+   * - release-1.0
+     - d6e3972 (started at 170c406; stages from synthesis to GDS read the same files at both)
+     - every stage from an empty build folder by ``make release``, ``signoff run --release``, own checks, then ``make views`` (release 1.0; SIGNOFF PASS, layout as route-7)
+     - +18.1 (sign-off, func SS)
+     - 0
+     - +7.4 (sign-off, shift FF)
+     - 0
+     - none; DRC clean
+     - 12,633 um2 of cells
+     - `release_1.rst`

@@ -11,8 +11,8 @@ on the RTL, to see what the default draws leave out.
 DRC
 ---
 
-Four further draws ran on route-7's ``final.gds`` (sha256 ``243149d0...``),
-two jobs each, four side by side.
+Seven further draws ran on route-7's ``final.gds`` (sha256 ``243149d0...``),
+two jobs each, four and then three side by side.
 
 .. list-table::
    :header-rows: 1
@@ -47,37 +47,53 @@ two jobs each, four side by side.
      - 0
      - 24,691 in 17 rules
      - 2,474 s
+   * - seed 5
+     - 56
+     - 0
+     - 23,908 in 17 rules
+     - 1,562 s
+   * - seed 6
+     - 56
+     - 0
+     - 24,463 in 17 rules
+     - 1,624 s
+   * - seed 7
+     - 56
+     - 0
+     - 24,366 in 16 rules
+     - 1,558 s
 
 No draw found a marker in a rule that stock blocks keep clean, so there was
-nothing to fix in the flow. Together the five draws covered 178 of the 276
+nothing to fix in the flow. Together the eight draws covered 212 of the 276
 windows (``scripts/drc_windows.py``, which places each window by the cells
-and wires that its clip holds). The map has north at the top; each digit is
-the number of draws that ran the window, and a dot marks a window that no
-draw ran:
+and wires that its clip holds; the first five draws alone covered 178). The
+map has north at the top; each digit is the number of draws that ran the
+window, and a dot marks a window that no draw ran:
 
 .. code-block:: text
 
-   row 11 1.112.133...1.311.32...
-   row 10 232321....3....1.1.1.1.
-   row  9 1.221.1.1.1...11.1.....
-   row  8 ..1.112.22.13121.1.11..
-   row  7 ..1111.21213211112...3.
-   row  6 .....32.242221.1131.111
-   row  5 ..11322121122.321223113
-   row  4 ....1121111.121111221.1
-   row  3 ..1..22.12.1231123.1222
-   row  2 ...122...11.12231..2111
-   row  1 ..1111.212221.311..1..2
-   row  0 ..12121121222..1211.31.
+   row 11 1.122113321.12441142..1
+   row 10 3343311..15...21.1.1.11
+   row  9 1.233.1.1.2...11.2.1...
+   row  8 ..22123232.3323211.1221
+   row  7 ..12121422264223321..31
+   row  6 ..1.163124332412231.122
+   row  5 ..12423121242.343434114
+   row  4 ....2231112.231122331.4
+   row  3 ..1..35.331224213423222
+   row  2 ...12311121.23341112121
+   row  1 ..1131.21233114131.1.13
+   row  0 ..12142332333.22311.31.
 
-The draw favors the windows that hold most wires, so the 98 windows that no
-draw ran are mostly where there are few: 35 lie at least half over an SRAM
+The draw favors the windows that hold most wires, so the 64 windows that no
+draw ran are mostly where there are few: 34 lie at least half over an SRAM
 (of the 38 such windows on the die), over the deskew SRAM row in rows 9 and
-10 and over the microcode and results SRAMs in the two west columns. 17 more
-are on the die's edge, and 46 are logic windows inside the die. The SRAMs
+10 and over the microcode and results SRAMs in the two west columns. 7 more
+are on the die's edge, and 23 are logic windows inside the die. The SRAMs
 are black boxes with no layout, so the deck checks only the block's own
 wires over them. The windows that were never drawn stay unchecked by the
-deck.
+deck. Release 1.0's GDS holds the same shapes as route-7's (``runs/release_1.rst``),
+so these draws stand for it.
 
 Mutants
 -------
@@ -171,5 +187,5 @@ now reads those two.
 Not run
 -------
 
-The windows that no draw ran (98) are not checked by the deck. No further
+The windows that no draw ran (64) are not checked by the deck. No further
 mutant seed was tried.
