@@ -441,7 +441,8 @@ microcode SRAMs, in one ``seq_clk`` period at SS.
 The condition register and both microcode SRAMs share one clock leaf, so the
 skew term will be far below 80 ps in practice, and the margin goes to the
 wire. The slack of the loop after placement is given in the record of the
-first placement run. On the routed layout of route-7 the loop has 234.9 ps of
+first placement run. On the routed layout of route-7, which release 1.0
+repeats shape for shape, the loop has 234.9 ps of
 slack at SS, from bank 0's read data to bank 1's address pins (section Clock
 insertion delay and the designed pclk tree gives the SRAM clock offsets).
 
@@ -906,7 +907,7 @@ that commit ``signoff run --only lock,design,bench,coverage,mutants`` passes:
 the bench's 18 runs, 99.19% of lines and 98.40% of branches covered, and 30
 of 30 mutants and 20 of 20 in control logic caught. The rtl check passes on
 the synthesized netlist and on the final ones of route-3, route-4, route-5,
-route-6 and route-7. A later change to the RTL needs a reason from a report, a
+route-6, route-7 and release-1.0. A later change to the RTL needs a reason from a report, a
 review or a failing test, given in its commit message and run record, and the
 outline of 229.50 x 114.75 um (die) that the 54% starting utilization gave
 stays as it is.
