@@ -11,54 +11,68 @@ speed-change and margining tables from two microcode SRAMs, and a register
 port on `cfg_clk` loads the microcode and reads results. The block is taken
 from SystemVerilog to an ASAP7 layout (SS, 0.63 V, 100 C).
 
-![Routed design, run route-7](runs/route_7.png)
+![Floorplan of the final database: cells colored by unit, the SRAMs and the top's M7 bands](runs/release_1_floorplan.png)
 
-The block is routed and has a GDS, and the whole `signoff run` in all three
-modes at SS, TT and FF with extracted parasitics ends in **`SIGNOFF PASS`**
-on it: 29 checks passed and five were not applicable. Slack, routing, drc,
-lvs, ir, clocks, electrical, rtl, equiv, gatesim, crossings and the rest all
-passed. Because the design is flat, sign-off timing is the flat timing.
+The floorplan of release 1.0's final database, drawn by `make floorplan-image`
+in the release-1.0 run (route-7's database gives the same file). Light and dark blue are the even and odd lane
+slices, purple the deskew logic, green the rest of the `pclk` core, orange
+the sequencer, dark orange the condition unit, yellow the results unit, red
+the register port and magenta the clock controllers. Grey marks the 9,815
+buffers that repair, the clock tree and hold fixing added. The 19 SRAMs are
+dark grey, and the 24 hatched stripes are the M7 bands that the top level
+keeps. Routing, fill and taps are not drawn; `runs/route_7.png` shows the
+routed layout, which release 1.0 repeats shape for shape.
 
-The layout of record is route-7 (`runs/route_7.rst`): `make signoff` at
-commit f45bad8 in an empty build folder on a new machine, through every stage
-to GDS, the command (signoff-7) and the project's own checks, then
-`make views` in the same folder. Every figure that it gave equals route-6's,
-the run that first passed, and the layout picture is the same file. Every one
-of the project's own checks passes on it, including the clock report: the
-mean insertion delay at SS lies between 320 and 350 ps for every domain in
-func and capture.
+**Release 1.0 is signed off.** It is tagged `v1.0`. Its build inputs are
+those of commit d6e3972, at which the release run ran; the commits from
+there to the tag change documents and run records only. The release run (`runs/release_1.rst`) ran `make release` in an empty build
+folder: every stage to GDS, `signoff run --release` in all three modes at
+SS, TT and FF with extracted parasitics, and the project's own checks. The
+command ended in **`SIGNOFF PASS`** under the release bars (29 passed, five
+not applicable, nothing open), every own check passed, and `make views` then
+wrote the hand-off views in the same folder. The layout is route-7's shape
+for shape. Every figure in the table below comes from that run (release-1.0, commit
+d6e3972) unless its row names another.
+
+The hand-off views and the integration notes (`doc/integration.rst`) give
+the chip team stand-alone SDC for each mode and corner, timing models, the
+abstract, netlist, SPEF and GDS. Their own checks pass on release 1.0's
+views: the SDC against the flow's timing (every mode and corner within 0.001 ps), the models against
+the flat timing (every arc explained by the derates and the doubled output load) and the abstract against the interface
+specification (83 items).
 
 The RTL is frozen at commit f7385d2 (`doc/plan.rst`, section RTL freeze); a
 later RTL change needs a reason from a report, a review or a failing test.
 The outline that the 54% starting utilization gave is 229.50 x 114.75 um
-(die).
+(die), which the locked limits hold as a goal (at most 26,336 um2).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| seq_clk and pclk setup at SS, 5% OCV | 1.176 and 1.0 ns periods | +18.1 ps, routed and extracted | signoff-7 |
-| Hold at SS, TT and FF, three modes | no violation | +7.4 ps (shift, FF) | signoff-7 |
-| Receive throughput | at least 512 bits per cycle | 512 | bench `test=workload` |
-| PIPE to DLL latency | at most 7 pclk cycles | 6 | bench `test=workload` |
-| Coverage, all bench runs | 90% of lines and branches | 99.19% lines, 98.40% branches | signoff-7 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | signoff-7 |
-| Starting utilization | 54% | 54.12% | route-7, floorplan check |
-| Outline | width twice height | 229.50 x 114.75 um | route-7 |
-| Scan chains | at most 600 flops, one domain each | 48 chains, longest 292; all shift | route-7, own checks |
-| M7 tracks kept for the top | one third | 33.5% (1,200 of 3,586) | route-7, floorplan check |
-| SLVT share | at most 32% of cells | 1.1% | route-7, own checks |
-| Insertion delay at SS, func | 320 to 350 ps mean | seq_clk 326.6, pclk 336.9, cfg_clk 344.6 | route-7, clock report |
-| Insertion delay at SS, capture | 320 to 350 ps mean | seq_clk 327.2, pclk 336.4, cfg_clk 340.2 | route-7, clock report |
-| Clock skew | 80 ps per domain | 44.3 ps worst | route-7, clock report |
-| Static IR drop | 3% per rail | VDD 2.09%, VSS 1.48% | signoff-7 |
-| Routing and DRC | no marker, no violation | none, none (258 rules, 56 of 276 windows) | signoff-7 |
-| Power at TT, workload | (reported) | 174.5 mW | signoff-7 |
-| Cells | about 50,000 placed | 89,437 with 5,784 hold buffers, 88,516 fill | route-7 |
+| seq_clk and pclk setup at SS, 5% OCV | 1.176 and 1.0 ns periods | +18.1 ps, routed and extracted | release-1.0 |
+| Hold at SS, TT and FF, three modes | no violation | +7.4 ps (shift, FF) | release-1.0 |
+| Receive throughput | at least 512 bits per cycle | 512 | release-1.0, bench `test=workload` |
+| PIPE to DLL latency | at most 7 pclk cycles | 6 | release-1.0, bench `test=workload` |
+| Coverage, all bench runs | 90% of lines and branches | 99.37% lines, 98.60% branches | release-1.0 |
+| Mutants, default draw | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | release-1.0 |
+| Mutants, seeds 1 and 2 | the same bars | 29 of 30 and 20 of 20; 30 of 30 and 20 of 20 (seed 1 was 24 of 30 before the checks of review-1) | review-1 |
+| Outline | at most 26,336 um2, width twice height | 229.50 x 114.75 um, 26,335.1 um2 | release-1.0 |
+| Starting utilization | 54% | 54.12% | release-1.0, floorplan check |
+| Scan chains | at most 600 flops, one domain each | 48 chains, longest 292; all shift | release-1.0, own checks |
+| M7 tracks kept for the top | one third | 33.5% (1,200 of 3,586) | release-1.0, floorplan check |
+| SLVT share | at most 32% of cells | 1.1% | release-1.0, own checks |
+| Insertion delay at SS, func | 320 to 350 ps mean | seq_clk 326.6, pclk 336.9, cfg_clk 344.6 | release-1.0, clock report |
+| Insertion delay at SS, capture | 320 to 350 ps mean | seq_clk 327.2, pclk 336.4, cfg_clk 340.2 | release-1.0, clock report |
+| Clock skew | 80 ps per domain | 44.3 ps worst | release-1.0, clock report |
+| Static IR drop | 3% per rail | VDD 2.09%, VSS 1.48% | release-1.0 |
+| Routing and DRC | no marker, no violation | none, none (258 rules, 56 of 276 windows; 212 windows over eight draws) | release-1.0, review-1 |
+| Power at TT, workload | (reported) | 173.7 mW | release-1.0 |
+| Cells | about 85,000 placed (planned) | 89,437 with 5,784 hold buffers, 88,516 fill | release-1.0 |
 
 The SRAM views are typical-only, so their timing carries a 10% derate and
-rests on an abstract model. The DRC deck samples windows of the die; its
-seed can draw others.
+rests on an abstract model. The DRC deck samples windows of the die (review-1
+lists the 64 that no draw ran).
 
 ## Using it
 
@@ -68,13 +82,17 @@ the machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, the reset X check and the clock-pulse check, the flow through global placement, the early sign-off run on the placed database and the floorplan and scan check (`.ci/run` calls it) |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, side by side with the reset X check, the clock-pulse check, the flow through global placement, the early sign-off run on the placed database and the floorplan and scan check (`.ci/run` calls it) |
 | `make` | Synthesis, floorplan, power grid, scan, placement and the floorplan check |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make final` | Clock tree and global route (each with a shift-mode hold session), detailed routing, the ECO on the routed database (threshold swaps for setup and slow edges, nothing moves), fill, the GDS and the final report |
-| `make views` | Hand-off views from the final database: GDS, LEF, netlist, SPEF, SDC and a timing model per mode at SS and FF (`doc/integration.rst`) |
+| `make views` | Hand-off views from the final database: GDS, LEF, netlist, SPEF, and a stand-alone SDC and a timing model for each mode at SS and FF (`doc/integration.rst`) |
 | `make ir-estimate` | A static IR estimate of the placed database, for comparing grids before routing |
 | `make clock-report` | Insertion delay and skew per domain, mode and corner on the tree stage's database (`scripts/clock_report` takes any database) |
 | `make signoff` | Every stage to GDS, then `signoff run` and the project's own checks |
+| `make release` | The same chain with `signoff run --release`, the release bars, with nothing open |
+| `make check-handoff-sdc`, `make compare-models`, `make check-abstract` | Checks of the hand-off views in `build/views/`: the stand-alone SDC read with the hand-off netlist and SPEF against the flow's timing (within 1 ps), the timing models arc by arc against the flat timing, and the LEF against the interface specification and floorplan |
+| `make floorplan-image` | The floorplan picture above, from the final database |
+| `make check-floorplan-demo`, `make clock-report-demo`, `make own-checks-demo`, `make check-handoff-sdc-demo`, `make compare-models-demo`, `make check-abstract-demo`, `make floorplan-image-demo` | Each of the project's checks run once on a broken input (`tests/cases/`); each target passes only if the check fails there |
 | `make reset-xcheck`, `make clock-pulses` | The four-state reset check and the clock-controller pulse check |
 
 Each stage saves a database under `build/flow/` and reruns only when the
@@ -98,19 +116,24 @@ content of its inputs changes.
 
 - The block handles 128b/130b framing only and cannot train a link from
   2.5 or 5 GT/s (the specification, section Scope).
-- The SRAM clock pins lead their domain mean by up to 23 ps (deskew SRAMs,
-  at SS), and one microcode bank is 12.7 ps late, against the planned 50 ps
-  lead (route-7), so hold repair covers the SRAM inputs (15 of 4,427 hold
-  buffers at the tree stage).
+- The SRAM clock pins are level with their registers or up to 28.7 ps ahead
+  rather than the 50 ps lead first planned, and microcode bank 1 is 12.7 ps
+  late; the specification's clocking section now describes this, with the
+  SRAM path slacks (sequencer loop +234.9 ps at SS) and the reason.
+- The timing models leave out the block's derates, count the output load
+  twice (up to +80 ps on 10 fF outputs at SS) and give only the late
+  clock-to-output, which reads hold at the top's registers up to 142 ps
+  optimistic at FF. Taking the loads off before `write_timing_model` did not
+  change the models. The integration notes give the figures and ask the top
+  to check hold on the block's outputs with the hand-off SDC and netlist.
+- DRC runs on sampled windows: eight draws covered 212 of the 276 windows,
+  and 64 were never drawn, 34 of them over SRAMs (review-1).
+- Mutant 12 of seed 1 (microcode bank 1 read enable stuck on) survives. We
+  found it equivalent by reasoning; the command's proof did not finish.
 - The ECO stage works by threshold swaps only (setup, and slow edges).
-  Hold misses on the routed layout would need new cells and wires; the
-  incremental reroute that an earlier ECO tried stopped with broken
-  connectivity on route-2.
-- Commit d9ef8a4 turned the repeated `scan_in` hold repair into one
-  procedure. Restarted at the tree stage, it gave route-7's tree databases
-  byte for byte and the same DEF and route guides at global route, but
-  detailed routing and sign-off have not been run at that commit.
-- On the machine of route-7, `make signoff` from an empty folder took 4 hours
-  43 minutes, 88 minutes of it in detailed routing and 65 in the command.
-- About 89,000 placed cells against the planned 50,000 (ASAP7's small cells;
-  the area matches the plan).
+  Hold misses on the routed layout would need new cells and wires.
+- CI (`.ci/run` from a clean clone with an empty HOME) took 20.7 minutes at
+  commit 6af7781, with the checks of the release views beside it, and
+  30 minutes at be56abd beside detailed routing, against the 20-minute aim.
+  The flow through global placement takes most of it; the sign-off RTL
+  groups that run beside it end within about seven minutes.
