@@ -548,6 +548,19 @@ block balances with the controller's other blocks. A tree much shorter than
 registers between 320 and 350 ps in the functional and capture modes, with
 skew at most 80 ps in each domain.
 
+The window holds the nominal arrival: the SS delays with the OCV derates
+taken off, counted from the ideal clock edge at the port's driving cell, as
+the SDC has it. The controller balances its blocks' trees on nominal delays,
+and the 5% OCV then applies to every block's tree alike in timing. The late
+derated arrival that setup sees is about 5% longer (about 16 ps here), and
+skew is read on it. The sign-off command's clock arrival is another figure
+again: for each register it takes the midpoint of the early and late derated
+arrivals, which comes out about 2% below the nominal one, because the early
+derate also speeds the slews. It counts every register of a clock, the
+controllers' own flops at the root included, and leaves the clock gates out.
+``scripts/clock_report`` gives the nominal, late and early figures and the
+midpoint per domain, mode and corner.
+
 All clocks enter on the west edge, and the farthest ``pclk`` sinks are about
 270 um from the root. The flow's stock tree, at about 0.98 ps/um for the run
 to the far end, 100 ps of local tree and 35 ps of test mux, would give about
@@ -600,7 +613,7 @@ report):
    :widths: 28 24 16 16 16
 
    * - SRAMs
-     - Clock pin against the domain mean, ps
+     - Clock pin against the domain mean (late derated arrivals), ps
      - Input hold at FF, ps
      - Input setup at SS, ps
      - Read data setup at SS, ps

@@ -50,6 +50,15 @@ foreach macro $macro_masters {
 }
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, as
+# scan_en holds the SRAM gates in shift. The report holds their SE at 0
+# instead, which leaves the CLK to GCLK delay as it is.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_clocks/* [$inst getName]]} {
+    set_case_analysis 0 [get_pins [$inst getName]/SE]
+  }
+}
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -72,16 +81,65 @@ set clocks [dict create \
   capture {seq_clk seq_clk pclk pclk cfg_clk scan_clk} \
   shift {seq_clk scan_clk pclk scan_clk cfg_clk scan_clk}]
 
+# Arrivals
+proc early_mean {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_min_rise]
+    if {$arrival != "" && abs($arrival) < 1e9} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [expr {$sum / $count}]
+}
+
+# The late derated arrival (the SDC's 5% OCV) is what setup sees, and its
+# spread is the skew we hold to 80 ps. The insertion window is held on the
+# nominal arrival, with the derates taken off, since the controller balances
+# its blocks' trees without OCV. Both count from the ideal clock edge at the
+# port's driving cell, as the SDC has it.
+set figures [dict create]
 foreach {domain clock} [dict get $clocks $mode] {
-  set spread [arrival_spread [domain_clock_pins $domain]]
-  if {$spread == {}} {
+  set pins [domain_clock_pins $domain]
+  set late [arrival_spread $pins]
+  set early [early_mean $pins]
+  if {$late == {} || $early == {}} {
     puts "ERROR no arrival in the $domain domain in $mode at $corner"
     exit 1
   }
-  lassign $spread mean low high count
-  puts [format "ROW %s %s %s %s %.1f %.1f %.1f %d" $mode $corner $domain $clock $mean $low $high $count]
+  dict set figures $domain [list $clock $pins $late $early]
+}
 
-  # SRAM clock pins against the registers' mean
+unset_timing_derate
+foreach {domain clock} [dict get $clocks $mode] {
+  lassign [dict get $figures $domain] clock pins late early_mean
+  lassign $late late_mean late_low late_high count
+  set nominal [arrival_spread $pins]
+  if {$nominal == {}} {
+    puts "ERROR no nominal arrival in the $domain domain in $mode at $corner"
+    exit 1
+  }
+  lassign $nominal mean low high nominal_count
+  set port ""
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    set arrival [pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    if {[$iterm isInputSignal] && $arrival != "" && ($port == "" || $arrival < $port)} {
+      set port $arrival
+    }
+  }
+  if {$port == "" || $nominal_count != $count} {
+    puts "ERROR no nominal arrival at the $clock port or at some $domain registers in $mode at $corner"
+    exit 1
+  }
+  puts [format "ROW %s %s %s %s %.1f %.1f %.1f %.1f %.1f %.1f %.1f %.1f %d" $mode $corner $domain $clock \
+    $mean $low $high $late_mean $late_low $late_high $early_mean $port $count]
+
+  # SRAM clock pins against the registers' nominal mean
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
