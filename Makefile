@@ -131,15 +131,16 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	klayout -zz -rd gds=$@ -rd lyp=$(ASAP7_DIR)/KLayout/asap7.lyp -rd png=$(BUILD)/final.png -r flow/layout_image.py
 
 # Hand-off views (doc/integration.rst), from the final database: GDS, LEF
-# abstract, netlist, parasitics, the constraints, and a timing model for each
-# mode at SS and FF, each written in a session of its own.
+# abstract, netlist, parasitics, the constraints, and for each mode at SS and
+# FF a timing model for setup and an early one for hold, both written in one
+# session for each mode and corner.
 VIEWS := build/views
 # The SDC files stand alone, one for each mode and corner, with each port
 # budget's latency written as a number (flow/handoff_sdc.tcl).
 # The six model sessions run side by side, then the six SDC sessions, one
 # thread each.
 VIEW_OPENROAD := openroad -no_init -exit -threads 1
-views: $(BUILD)/final.gds $(BUILD)/final.odb flow/views.tcl flow/handoff_sdc.tcl
+views: $(BUILD)/final.gds $(BUILD)/final.odb flow/views.tcl flow/views_lib.tcl flow/handoff_sdc.tcl
 	mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $(VIEWS)/snipe_ltssm.gds
 	VIEWS_DIR=$(VIEWS) VIEW_MODE=physical VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(VIEWS)/physical.log 2>&1 || { tail -20 $(VIEWS)/physical.log; exit 1; }
@@ -171,12 +172,19 @@ check-handoff-sdc-demo:
 compare-models: $(BUILD)/final.odb
 	scripts/compare_models.py --views $(VIEWS) --out build/checks/model_compare
 
-# The comparison must fail on a func SS model with one setup arc removed
+# The comparison must fail on a func SS model with one setup arc removed, and
+# on a func FF hold model with one hold arc 2 ps optimistic. Both read the
+# flat results of the last make compare-models.
 compare-models-demo:
 	tests/cases/break_timing_model.py $(VIEWS) build/checks/model_compare_bad
 	scripts/compare_models.py --views build/checks/model_compare_bad --flat build/checks/model_compare \
 	  --out build/checks/model_compare_bad > build/checks/model_compare_bad.log 2>&1; test $$? -ne 0
-	grep 'FAIL pipe_rx_data\[0\]: no setup arc' build/checks/model_compare_bad.log
+	grep 'FAIL pipe_rx_data\[0\] setup rise from pclk rise: no model arc' build/checks/model_compare_bad.log
+	tests/cases/break_timing_model.py $(VIEWS) build/checks/model_compare_optimistic --fault optimistic \
+	  --model snipe_ltssm_func_FF_early.lib --arc hold_rising
+	scripts/compare_models.py --views build/checks/model_compare_optimistic --flat build/checks/model_compare \
+	  --out build/checks/model_compare_optimistic > build/checks/model_compare_optimistic.log 2>&1; test $$? -ne 0
+	grep 'FAIL pipe_rx_data\[0\] hold rise from pclk rise: .* optimistic' build/checks/model_compare_optimistic.log
 
 # Abstract of the hand-off views against the interface specification and the floorplan
 check-abstract:
@@ -222,9 +230,10 @@ OWN_CHECKS := $(OWN_SCRIPTS:%=script-%) floorplan-placed floorplan-routed scan-s
 # --release`): nothing may be open.
 signoff release: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory signoff-run $(if $(filter release,$@),SIGNOFF_FLAGS=--release); status=$$?; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory -k own-checks $(if $(filter release,$@),CLOCK_RELEASE=1) || status=1; exit $$status
 
 SIGNOFF_FLAGS :=
+CLOCK_RELEASE := 0
 signoff-run:
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS)
 
@@ -235,7 +244,7 @@ own-checks: $(OWN_CHECKS:%=check-%)
 .PHONY: $(OWN_CHECKS:%=check-%)
 $(OWN_SCRIPTS:%=check-script-%): check-script-%:
 	test -x scripts/$*
-	CLOCK_DB=$(BUILD)/final.odb scripts/$*
+	CLOCK_RELEASE=$(CLOCK_RELEASE) CLOCK_DB=$(BUILD)/final.odb scripts/$*
 check-scan-shift:
 	scripts/scan_shift $(BUILD)/final.odb
 check-slvt-share:

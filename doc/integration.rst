@@ -19,8 +19,8 @@ Hand-off views
 --------------
 
 ``make views`` builds every file below in ``build/views/`` from the final
-database, with one OpenROAD session for each mode and corner for the models
-(``flow/views.tcl``) and another for the SDC (``flow/handoff_sdc.tcl``).
+database, with one OpenROAD session for each mode and corner for the two
+models (``flow/views.tcl``) and another for the SDC (``flow/handoff_sdc.tcl``).
 The first line of each SDC file names the database and run it was written
 from.
 
@@ -51,8 +51,12 @@ from.
        (``flow/handoff_sdc.tcl``)
      - ``make check-handoff-sdc``
    * - ``snipe_ltssm_MODE_SS.lib``, ``snipe_ltssm_MODE_FF.lib``
-     - Timing model for each mode at SS and FF, one corner and one mode per
-       session
+     - Timing model for setup in each mode at SS and FF, with the late
+       clock-to-output
+     - ``make compare-models``
+   * - ``snipe_ltssm_MODE_SS_early.lib``, ``snipe_ltssm_MODE_FF_early.lib``
+     - Timing model for hold in each mode at SS and FF, with the early
+       clock-to-output
      - ``make compare-models``
 
 The netlist and the SPEF are written from the final database that
@@ -510,90 +514,138 @@ a larger drop than these figures.
 Timing models
 -------------
 
-The six Liberty models describe the block at its ports only. Their arcs
+The Liberty models describe the block at its ports only. Their arcs
 count from the clock pins, so they carry the block's own insertion delay
 (means of 327 to 345 ps at SS), and the top adds no latency for the block's
 tree in timing. In its clock tree, the top treats each clock pin of the block
 as a sink as deep as the mean arrival in the clock table. The models also
 give a minimum and maximum clock tree path for each clock pin. For
-``seq_clk`` and ``pclk`` the minimum, about 23 ps at SS, comes from the clock
+``seq_clk`` and ``pclk`` the minimum, about 26 ps at SS, comes from the clock
 controllers' own flops at the root, which drive no port, so the top must not
 balance to it. The crossings between the block's asynchronous clocks are
 inside the block and are not in the models. They are covered by the block's
 sign-off. Paths through the SRAMs rest on the platform's typical-only views,
 which the block derates by 10% each way at SS and FF.
 
-``make compare-models`` compares every arc of each model with the block's
-flat timing in the same mode and corner (about 8,030 arcs a model). Two
-things separate them, and with both taken out every arc agrees within
-0.001 ps:
+Each mode has two models at each corner. ``snipe_ltssm_MODE_SS.lib`` and
+``snipe_ltssm_MODE_FF.lib`` give the late clock-to-output and serve setup.
+``snipe_ltssm_MODE_SS_early.lib`` and ``snipe_ltssm_MODE_FF_early.lib`` give
+the early clock-to-output and serve hold. Both models of a corner carry the
+same setup, hold and clock tree arcs. The top reads them as the maximum and
+minimum library of that corner, and OpenSTA then takes setup from the first
+and hold from the second:
 
-* The models carry no derate. ``write_timing_model`` sets the block's 5% OCV
-  (10% on the SRAMs) aside, so the arcs are optimistic by about 5% of the
-  data delay and the clock latency. The top must apply its own OCV derates
-  to the block's arcs as to any cell's.
-* The clock-to-output tables count the output load twice. The arrival that
-  each table starts from already drives the constraint load (4 fF on PIPE,
-  10 fF elsewhere), and the table adds the load again from the pin's own
-  capacitance. At those loads this adds 8.6 to 80.1 ps at SS and 4.4 to
-  36.7 ps at FF. Taking the loads off before the model is written did not
-  change the models, so this stays open.
+.. code-block:: tcl
 
-The largest difference, model minus flat with the block's derates, in ps
-(func; shift and capture are within 2 ps of it):
+   read_liberty -corner fast -max snipe_ltssm_func_FF.lib
+   read_liberty -corner fast -min snipe_ltssm_func_FF_early.lib
+
+A top read this way gave exactly the flat late and early arrivals of
+``dll_rx_valid`` at FF (models of the tree-stage database, with estimated
+parasitics).
+
+``flow/views.tcl`` writes both models of a mode and corner in one session,
+around ``write_timing_model``:
+
+* The arcs count from the block's pins. The SDC's driving cell on every
+  input (``BUFx4_ASAP7_75t_R``, the clock ports included) stands for the
+  top's own driver, which the top times itself. The session keeps the slew
+  that the cell gives each port and clears the cell, so that its delay is
+  not counted into the arcs as well. On the clock ports this delay is
+  5.0 ps on ``seq_clk``, 6.7 ps on ``pclk``, 4.0 ps on ``cfg_clk`` and
+  5.5 ps on ``scan_clk`` at SS, and 1.9 to 3.2 ps at FF. The hand-off SDC
+  keeps the driving cells, so its budgets include that delay.
+* The arcs carry the block's derates. ``write_timing_model`` sets the SDC's
+  derates aside, so the session first gives every delay arc its derated
+  early and late delay as an annotation and removes the derates. The top
+  must not derate the block's arcs again, for example with
+  ``set_timing_derate -cell_delay -early 1.0 -late 1.0 [get_lib_cells */snipe_ltssm]``.
+* The clock-to-output tables are set from flat timing. A top reads a table
+  at its own load plus the pin's capacitance. ``write_timing_model`` starts
+  each table from the arrival it found at the port and adds the load from the
+  pin's capacitance up, but that arrival still holds the constraint load,
+  which counted the load twice (up to 80 ps on ``cfg_ack`` at SS). The SDC's
+  own timing (``at_mean_arrival``) leaves reduced parasitics that hold the
+  loads, and setting the loads aside, as the writer does, leaves them as they
+  are. A ``set_load 0`` before the model is written is held back the same
+  way, which is why it left the models unchanged. Reading the parasitics again after the SDC
+  moved every clock-to-output table, by up to 80 ps at SS, and left the pin
+  capacitances as they were. The writer's tables also leave out the wire
+  from the driver to the port, whose delay grows with the load, and give the
+  late arrival only. Each table is therefore set from the flat late or early
+  arrival at the hand-off load (4 fF on PIPE, 10 fF elsewhere) and at twice
+  that load, and keeps the curvature of the writer's table.
+
+The first lines of each model name its session, database and commit, and say
+how it was generated.
+
+Away from the hand-off loads the tables were checked once, on the tree-stage
+database with estimated parasitics, against flat timing with 2, 20 and 40 fF
+on every output in func mode. At 2 and 20 fF every table was within 0.5 ps of
+flat timing. At 40 fF, ten times the PIPE load, the late tables were up to
+0.5 ps low and the early PIPE tables up to 1.0 ps high, both on the
+optimistic side.
+
+``make compare-models`` times the block flat in a session of its own for each
+mode and corner (``scripts/compare_models.tcl``), with the SDC's derates and
+loads, the inputs timed from their pins as above, and the port budgets set
+aside as the writer sets them. It compares every arc of both models with
+it: each setup and hold arc with a search from its input, and each
+clock-to-output table, read at the hand-off load plus the pin's capacitance,
+with the late or early arrival. An arc more than 1 ps on the optimistic side
+fails the check (a setup or hold arc below the flat figure, a late
+clock-to-output below the flat late arrival, an early one above the flat
+early arrival), and so does any port or arc that it cannot pair.
+
+On a rebuild of release 1.0 (commit 9c13183) from an empty build folder,
+every arc of the twelve models agreed with the flat timing within 0.001 ps,
+on both sides, in every mode and corner. No arc is pessimistic by more than
+10 ps. The clock tree arcs equal the earliest and latest flat arrivals at the
+block's register clock pins. The arcs compared for each mode and corner, each in both models:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 20 40
 
    * - Ports
-     - Setup or clock-to-output, SS
-     - Hold, SS
-     - Setup or clock-to-output, FF
+     - Arcs
+     - Largest optimism and pessimism, ps
    * - PIPE inputs (656)
-     - -26.7
-     - -27.2
-     - -15.9
+     - 2,624
+     - 0.0 and 0.0
    * - DLL inputs (513)
-     - -31.8
-     - -32.4
-     - -18.6
+     - 2,052
+     - 0.0 and 0.0
    * - Register port inputs (46)
-     - -37.2
-     - -28.2
-     - -21.3
+     - 184
+     - 0.0 and 0.0
+   * - Resets (3)
+     - 9 (5 in shift)
+     - 0.0 and 0.0
    * - Test inputs (51)
-     - -51.0
-     - -50.0
-     - -26.2
+     - 196
+     - 0.0 and 0.0
    * - PIPE outputs (882)
-     - -16.4
-     -
-     - -11.0
+     - 1,764
+     - 0.0 and 0.0
    * - DLL outputs (519)
-     - +52.3
-     -
-     - +19.6
+     - 1,038
+     - 0.0 and 0.0
    * - Register port outputs (34)
-     - +51.2
-     -
-     - +20.0
+     - 68
+     - 0.0 and 0.0
    * - Test outputs (48)
-     - +45.7
-     -
-     - +17.3
+     - 96
+     - 0.0 and 0.0
 
-Each model gives one clock-to-output per arc, the late one. It exceeds the
-flat early arrival by a median of 39 ps and up to 142 ps (``dll_rx_valid``)
-at FF, and by a median of 70 ps and up to 265 ps (``cfg_ack``) at SS, so hold
-at the top's registers that the block's outputs feed reads optimistic with
-the models. The top should check that hold with the hand-off SDC and
-netlist, or add the difference as margin. ``scan_en`` and ``test_mode`` have no arc,
-since each mode holds them constant, and ``VDD`` and ``VSS`` appear as plain
-input pins. The block bounds its resets, ``test_at_speed``, ``scan_in`` and
-``scan_out`` by ``set_max_delay`` without clock latency, while the models
-turn them into ordinary arcs that include the latency, so the top needs the
-same exceptions as the hand-off SDC.
+Each flat session took about 1.6 minutes, and ``make views`` about six.
+
+``scan_en`` and ``test_mode`` have no arc, since each mode holds them
+constant, and ``VDD`` and ``VSS`` appear as plain input pins. The block
+bounds its resets, ``test_at_speed``, ``scan_in`` and ``scan_out`` by
+``set_max_delay`` without clock latency, while the models turn them into
+ordinary arcs that include the latency, so the top needs the same exceptions
+as the hand-off SDC.
 
 Estimates
 ---------

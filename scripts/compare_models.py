@@ -11,13 +11,18 @@ import time
 MODES = ("func", "shift", "capture")
 CORNERS = {"slow": "SS", "fast": "FF"}
 
-# A difference is explained when derates and the doubled output load account
-# for all of it but EXPLAINED_PS. An arc that differs by more than BOUND_PS and
-# is not explained fails the run: a third of the 30 ps setup uncertainty of the
-# fast clocks, which the top would otherwise spend on the model's error.
-EXPLAINED_PS = 3.0
-BOUND_PS = 10.0
+# An arc fails when the model is more than OPTIMISM_PS on the unsafe side of
+# the flat timing: a setup or hold constraint below the flat one, a late
+# clock-to-output below the flat late arrival, or an early one above the flat
+# early arrival. Pessimism above PESSIMISM_PS is listed.
+OPTIMISM_PS = 1.0
+PESSIMISM_PS = 10.0
 SAMPLE_PS = 0.01
+LISTED = 20
+
+# Each mode and corner has a model for setup, with the late clock-to-output,
+# and one for hold, with the early one
+MODELS = (("late", ""), ("early", "_early"))
 
 GROUPS = (
     ("PIPE inputs", "in", r"pipe_rx_"),
@@ -316,8 +321,8 @@ def read_model(path):
 def read_flat(path, mode, process):
     if not os.path.isfile(path):
         raise Failure(f"{path} is missing")
-    flat = {"ports": {}, "clocks": {}, "loads": {}, "slews": {}, "outputs": {}, "inputs": {},
-            "samples": [], "insertion": {}, "done": set()}
+    flat = {"ports": {}, "clocks": {}, "drivers": {}, "loads": {}, "slews": {}, "arcs": {},
+            "samples": [], "insertion": {}, "done": False}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -331,30 +336,33 @@ def read_flat(path, mode, process):
                     flat["ports"][fields[1]] = fields[2]
                 elif kind == "CLOCK":
                     flat["clocks"][fields[1]] = fields[2].split(",") if len(fields) > 2 else []
+                elif kind == "DRIVER":
+                    flat["drivers"][fields[1]] = (float(fields[2]), float(fields[3]))
                 elif kind == "LOAD":
                     flat["loads"][fields[1]] = float(fields[2])
                 elif kind == "SLEW":
                     flat["slews"][fields[1]] = {"rise": float(fields[2]), "fall": float(fields[3])}
                 elif kind == "OUTPUT":
-                    pass_name, port, clock, edge, rf, late, early = fields[1:8]
-                    flat["outputs"][(pass_name, port, clock, edge, "c2q", rf)] = \
-                        (float(late), None if early == "-" else float(early))
+                    port, clock, edge, rf, late, early = fields[1:7]
+                    flat["arcs"][(port, clock, edge, "c2q", rf)] = \
+                        {"late": float(late), "early": None if early == "-" else float(early)}
                 elif kind == "INPUT":
-                    pass_name, port, rf, clock, edge, check, value, pin, role, check_type = fields[1:11]
-                    flat["inputs"][(pass_name, port, clock, edge, check, rf)] = (float(value), pin, role, check_type)
+                    port, rf, clock, edge, check, value, pin, role, check_type = fields[1:10]
+                    flat["arcs"][(port, clock, edge, check, rf)] = {"value": float(value), "pin": pin,
+                                                                    "role": role, "type": check_type}
                 elif kind == "SAMPLE":
-                    pass_name, port, rf, clock, edge, check, value, pin = fields[1:9]
-                    flat["samples"].append(((pass_name, port, clock, edge, check, rf), float(value), pin))
+                    port, rf, clock, edge, check, value, pin = fields[1:8]
+                    flat["samples"].append(((port, clock, edge, check, rf), float(value), pin))
                 elif kind == "INSERTION":
-                    flat["insertion"][(fields[1], fields[2])] = (float(fields[3]), float(fields[4]))
-                elif kind == "DONE":
-                    flat["done"].add(fields[1])
+                    flat["insertion"][fields[1]] = (float(fields[2]), float(fields[3]))
+                elif kind == "DONE" and len(fields) == 1:
+                    flat["done"] = True
                 else:
                     raise Failure(f"{where}: line not understood")
             except (IndexError, ValueError):
                 raise Failure(f"{where}: line not understood")
-    if flat["done"] != {"derated", "plain"}:
-        raise Failure(f"{path}: the session did not finish both passes")
+    if not flat["done"]:
+        raise Failure(f"{path}: the session did not finish")
     return flat
 
 
@@ -406,27 +414,29 @@ def group_of(port, direction):
     raise Failure(f"no group for {port}")
 
 
-def compare(model_path, flat, mode, process):
-    pins = read_model(model_path)
-    problems = []
-    notes = []
+def arc_name(key):
+    port, clock, edge, kind, rf = key
+    kind = {"c2q": "clock-to-output"}.get(kind, kind)
+    return f"{port} {kind} {rf} from {clock} {edge}"
+
+
+# Model arcs at the flat session's slews and loads. A top adds the pin's own
+# capacitance to the load on an output, so a table is read there.
+def model_arcs(pins, flat, model_path, table_kinds):
     source_clock = {}
     for clock, sources in flat["clocks"].items():
         for source in sources:
             source_clock[source] = clock
-
-    # Model arcs, at the flat session's slews and loads
-    model = {}
-    model_load_term = {}
-    table_kinds = set()
+    arcs = {}
+    problems = []
     for name, pin in pins.items():
         for arc in pin["arcs"]:
             if arc["kind"] in ("tree_min", "tree_max"):
                 for table_name, table in arc["tables"].items():
-                    model[(arc["kind"], name, table_name)] = table.at({})
+                    arcs[(arc["kind"], name, table_name)] = table.at({})
                 continue
             if arc["kind"] == "combinational":
-                notes.append(f"model arc from {arc['related']} to {name} is combinational and has no flat counterpart")
+                problems.append(f"{name}: combinational arc from {arc['related']}, which the flat timing has no counterpart for")
                 continue
             clock = source_clock.get(arc["related"])
             if clock is None:
@@ -435,154 +445,128 @@ def compare(model_path, flat, mode, process):
             for table_name, table in arc["tables"].items():
                 if table_name not in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
                     continue
-                rf = "rise" if table_name.startswith(("rise", "cell_rise")) else "fall"
-                if name not in flat["ports"]:
-                    break
+                rf = "rise" if table_name in ("rise_constraint", "cell_rise") else "fall"
                 point = {"clock_slew": flat["slews"].get(arc["related"], {}).get(arc["edge"], 0.0)}
                 if arc["kind"] == "c2q":
                     if name not in flat["loads"]:
-                        raise Failure(f"{mode} {process}: no load for {name} in the flat session")
-                    point["load"] = flat["loads"][name]
+                        raise Failure(f"{model_path}: no load for {name} in the flat session")
+                    point["load"] = flat["loads"][name] + pin["capacitance"]
                 else:
                     if name not in flat["slews"]:
-                        raise Failure(f"{mode} {process}: no slew for {name} in the flat session")
+                        raise Failure(f"{model_path}: no slew for {name} in the flat session")
                     point["data_slew"] = flat["slews"][name][rf]
                 table_kinds.add((arc["kind"], table.kind()))
                 key = (name, clock, arc["edge"], arc["kind"], rf)
-                if key in model:
-                    raise Failure(f"{model_path}:{arc['line']}: a second {arc['kind']} arc of {name} to {clock}")
-                model[key] = table.at(point)
-                # The model's arrival already carries the constraints' load, since
-                # set_load is read before the model is written, and its table adds
-                # the load again from the pin's own capacitance up.
-                if arc["kind"] == "c2q":
-                    point["load"] = pin["capacitance"]
-                    model_load_term[key] = model[key] - table.at(point)
+                if key in arcs:
+                    raise Failure(f"{model_path}:{arc['line']}: a second {arc['kind']} arc of {name} from {clock}")
+                arcs[key] = table.at(point)
+    return arcs, problems
+
+
+def compare(model_path, flat, side, table_kinds):
+    pins = read_model(model_path)
+    arcs, problems = model_arcs(pins, flat, model_path, table_kinds)
 
     # Ports
-    missing_ports = [port for port in flat["ports"] if port not in pins]
-    if missing_ports:
-        raise Failure(f"{model_path}: {len(missing_ports)} ports missing, first {missing_ports[0]}")
-    extra_pins = sorted(name for name in pins if name not in flat["ports"])
+    missing = [port for port, kind in flat["ports"].items() if kind != "supply" and port not in pins]
+    if missing:
+        raise Failure(f"{model_path}: {len(missing)} ports missing, first {missing[0]}")
+    for name, pin in pins.items():
+        if name not in flat["ports"]:
+            problems.append(f"{name}: model pin with no port in the flat session")
+        elif flat["ports"][name] == "supply" and pin["arcs"]:
+            problems.append(f"{name}: supply pin with timing arcs")
 
-    # Flat arcs of both passes
-    flat_arcs = {}
-    for (pass_name, port, clock, edge, kind, rf), value in list(flat["inputs"].items()) + list(flat["outputs"].items()):
-        entry = flat_arcs.setdefault((port, clock, edge, kind, rf), {})
-        entry[pass_name] = value
-
+    # Arcs both ways
     rows = []
-    for key, entry in flat_arcs.items():
+    for key, entry in flat["arcs"].items():
         port, clock, edge, kind, rf = key
-        if "derated" not in entry or "plain" not in entry:
-            problems.append(f"{port} {kind} {rf} to {clock}: found in one pass only")
+        if key not in arcs:
+            problems.append(f"{arc_name(key)}: no model arc for this flat path")
             continue
-        if key not in model:
-            problems.append(f"{port}: no {kind} arc for a {rf} transition against {clock} {edge}, "
-                            f"which the flat timing has ({entry['derated'][0]:.1f} ps)")
-            continue
-        derated = entry["derated"][0]
-        plain = entry["plain"][0]
-        difference = model[key] - derated
-        derate_term = plain - derated
-        load_term = model_load_term.get(key, 0.0)
-        rest = difference - derate_term - load_term
-        rows.append({"port": port, "clock": clock, "edge": edge, "kind": kind, "rf": rf,
-                     "model": model[key], "flat": derated, "difference": difference, "derate": derate_term,
-                     "load": load_term, "rest": rest, "flat_entry": entry})
-        if abs(difference) > BOUND_PS and abs(rest) > EXPLAINED_PS:
-            problems.append(f"{port} {kind} {rf} to {clock}: model {model[key]:.1f} ps, flat {derated:.1f} ps, "
-                            f"{rest:+.1f} ps of it unexplained")
-    model_only = sorted(f"{key[0]} {key[3]} {key[4]} to {key[1]}" for key in model
-                        if len(key) == 5 and key not in flat_arcs)
+        model = arcs[key]
+        if kind == "c2q":
+            value = entry[side]
+            if value is None:
+                problems.append(f"{arc_name(key)}: no {side} arrival in the flat timing")
+                continue
+            optimism = value - model if side == "late" else model - value
+            kind = f"{side} clock-to-output"
+        else:
+            value = entry["value"]
+            optimism = value - model
+        rows.append({"key": key, "port": port, "kind": kind, "model": model, "flat": value, "optimism": optimism})
+    for key in arcs:
+        if len(key) == 5 and key not in flat["arcs"]:
+            problems.append(f"{arc_name(key)}: model arc with no flat path")
+    for row in rows:
+        if row["optimism"] > OPTIMISM_PS:
+            problems.append(f"{arc_name(row['key'])}: model {row['model']:.1f} ps, flat {row['flat']:.1f} ps, "
+                            f"{row['optimism']:.1f} ps optimistic")
 
     # The method itself: a batch's shared latency and margin against a search of its own
     samples = {}
     for key, value, pin in flat["samples"]:
         samples[key] = max(value, samples.get(key, value))
     for key, value in samples.items():
-        pass_name, port, clock, edge, check, rf = key
-        found = flat["inputs"].get(key)
-        if found is None or abs(found[0] - value) > SAMPLE_PS:
-            problems.append(f"{pass_name} {port} {check} {rf}: batch {found[0] if found else 'none'}, "
-                            f"own search {value} ps")
+        found = flat["arcs"].get(key)
+        if found is None or abs(found["value"] - value) > SAMPLE_PS:
+            problems.append(f"{arc_name(key)}: batch {found['value'] if found else 'none'} ps, own search {value} ps")
     if not flat["samples"]:
         problems.append("no sample searches in the flat session")
 
     ports_without_arcs = sorted(port for port, kind in flat["ports"].items()
-                                if kind != "clock" and not pins[port]["arcs"])
-    return {"rows": rows, "problems": problems, "notes": notes, "extra_pins": extra_pins,
-            "model_only": model_only, "ports_without_arcs": ports_without_arcs, "model": model,
-            "table_kinds": table_kinds, "flat": flat}
+                                if kind in ("in", "out") and not pins[port]["arcs"])
+    return {"rows": rows, "problems": problems, "arcs": arcs, "ports_without_arcs": ports_without_arcs}
 
 
-def report(result, mode, process, lines):
-    flat = result["flat"]
-    lines.append(f"{mode} {process}")
+def report(results, flat, mode, process, lines):
+    lines.append(f"{mode} {process}: " + ", ".join(os.path.basename(path) for path in results))
     lines.append("")
-    header = f"  {'Group':<22} {'Ports':>5}  {'Setup':>8} {'at':<22} {'Hold':>8} {'at':<22} {'Clock-to-output':>15} {'at':<22}"
-    lines.append(header)
-    causes = []
+    lines.append(f"  {'Group':<22} {'Ports':>5} {'Arcs':>6}  {'Optimism':>8}  {'at':<44} {'Pessimism':>9}  at")
+    rows = [row for result in results.values() for row in result["rows"]]
+    listed = []
     for name, direction, _ in GROUPS:
-        ports = [port for port, kind in flat["ports"].items() if kind == direction and group_of(port, direction) == name]
+        ports = {port for port, kind in flat["ports"].items() if kind == direction and group_of(port, direction) == name}
         if not ports:
             continue
-        cells = []
-        for kind in ("setup", "hold", "c2q"):
-            candidates = [row for row in result["rows"] if row["kind"] == kind and row["port"] in ports]
-            if not candidates:
-                cells.append((f"{'-':>8}", f"{'':<22}"))
-                continue
-            worst = max(candidates, key=lambda row: abs(row["difference"]))
-            cells.append((f"{signed(worst['difference']):>8}", f"{worst['port']:<22}"))
-            if abs(worst["difference"]) > EXPLAINED_PS:
-                parts = [f"derates {signed(worst['derate'])}"]
-                if kind == "c2q":
-                    parts.append(f"load counted twice {signed(worst['load'])}")
-                parts.append(f"rest {signed(worst['rest'])}")
-                checks = {row["flat_entry"]["derated"][3] for row in candidates
-                          if len(row["flat_entry"]["derated"]) > 3}
-                roles = {row["flat_entry"]["derated"][2] for row in candidates
-                         if len(row["flat_entry"]["derated"]) > 3}
-                extra = ""
-                if "path_delay" in checks:
-                    extra = f"; the block bounds these paths by set_max_delay ({', '.join(sorted(roles))} checks)"
-                worst_rest = max(candidates, key=lambda row: abs(row["rest"]))
-                if abs(worst_rest["rest"]) > EXPLAINED_PS:
-                    extra += f"; unexplained up to {signed(worst_rest['rest'])} ps at {worst_rest['port']}"
-                causes.append(f"  {name}, {'clock-to-output' if kind == 'c2q' else kind} {signed(worst['difference'])} ps "
-                              f"at {worst['port']} ({worst['rf']}, {worst['clock']}): {', '.join(parts)}{extra}")
-        setup, hold, output = cells
-        lines.append(f"  {name:<22} {len(ports):>5}  {setup[0]} {setup[1]} {hold[0]} {hold[1]} {output[0]:>15} {output[1]}")
+        candidates = [row for row in rows if row["port"] in ports]
+        if not candidates:
+            lines.append(f"  {name:<22} {len(ports):>5} {0:>6}")
+            continue
+        worst = max(candidates, key=lambda row: row["optimism"])
+        best = min(candidates, key=lambda row: row["optimism"])
+        lines.append(f"  {name:<22} {len(ports):>5} {len(candidates):>6}  {signed(worst['optimism']):>8}  "
+                     f"{where(worst):<44} {signed(-best['optimism']):>9}  {where(best)}")
+        pessimistic = [row for row in candidates if -row["optimism"] > PESSIMISM_PS]
+        if pessimistic:
+            kinds = sorted({row["kind"] for row in pessimistic})
+            listed.append(f"  {name}: {len(pessimistic)} arcs more than {PESSIMISM_PS:.0f} ps pessimistic "
+                          f"({', '.join(kinds)}), up to {-best['optimism']:.1f} ps")
     lines.append("")
-    lines.append("  Model minus flat (ps), largest by size in each group. Causes where it exceeds 3 ps:")
-    lines.extend(causes or ["  none"])
-
-    # The model has one clock-to-output, the late one, which a hold check at the top uses too
-    spreads = [(row["model"] - row["flat_entry"]["derated"][1], row["port"], row["flat_entry"]["derated"][1])
-               for row in result["rows"] if row["kind"] == "c2q" and row["flat_entry"]["derated"][1] is not None]
-    if spreads:
-        spread, port, early = max(spreads)
-        typical = sorted(value[0] for value in spreads)[len(spreads) // 2]
-        lines.append(f"  Model clock-to-output less the flat early one: up to {spread:.1f} ps ({port}, early {early:.1f} ps), "
-                     f"median {typical:.1f} ps")
-    for clock in flat["clocks"]:
-        tree = [result["model"].get((kind, clock, table)) for kind in ("tree_min", "tree_max")
-                for table in ("cell_rise",)]
-        flat_tree = flat["insertion"].get(("derated", clock))
-        plain_tree = flat["insertion"].get(("plain", clock))
-        if None not in tree and flat_tree and plain_tree:
-            lines.append(f"  {clock} clock tree arcs {tree[0]:.1f} to {tree[1]:.1f} ps; flat registers "
-                         f"{plain_tree[0]:.1f} to {plain_tree[1]:.1f} ps without derates, "
-                         f"{flat_tree[0]:.1f} to {flat_tree[1]:.1f} ps with them")
-    lines.append(f"  Ports with no arc in the model: {', '.join(compress(result['ports_without_arcs'])) or 'none'}")
-    lines.append(f"  Model pins with no flat port: {', '.join(compress(result['extra_pins'])) or 'none'}")
-    lines.append(f"  Model arcs with no flat path: {', '.join(result['model_only']) or 'none'}")
-    for note in result["notes"]:
-        lines.append(f"  {note}")
-    for problem in result["problems"]:
+    lines.extend(listed)
+    for clock, (late, left) in flat["drivers"].items():
+        lines.append(f"  {clock}: the hand-off driving cell's delay, {late - left:.1f} ps, is left to the top's driver")
+    tree = results[next(iter(results))]["arcs"]
+    for clock, sources in flat["clocks"].items():
+        values = [tree.get((kind, source, "cell_rise")) for source in sources for kind in ("tree_min", "tree_max")]
+        if clock in flat["insertion"] and values and None not in values:
+            lines.append(f"  {clock} clock tree arcs {min(values):.1f} to {max(values):.1f} ps; flat register clock pins "
+                         f"{flat['insertion'][clock][0]:.1f} to {flat['insertion'][clock][1]:.1f} ps")
+    ports_without_arcs = results[next(iter(results))]["ports_without_arcs"]
+    lines.append(f"  Ports with no arc in the models: {', '.join(compress(ports_without_arcs)) or 'none'}")
+    problems = [problem for result in results.values() for problem in result["problems"]]
+    for problem in problems[:LISTED]:
         lines.append(f"  FAIL {problem}")
+    if len(problems) > LISTED:
+        lines.append(f"  FAIL and {len(problems) - LISTED} more")
     lines.append("")
+    return len(problems)
+
+
+def where(row):
+    port, clock, edge, _, rf = row["key"]
+    return f"{row['kind']} {port} {rf}"
 
 
 def signed(value):
@@ -596,6 +580,10 @@ def compress(names):
         base = match.group(1) if match else name
         buses.setdefault(base, []).append(name)
     return [f"{base} ({len(members)} bits)" if len(members) > 1 else members[0] for base, members in buses.items()]
+
+
+def model_paths(views, mode, process):
+    return {os.path.join(views, f"snipe_ltssm_{mode}_{process}{suffix}.lib"): side for side, suffix in MODELS}
 
 
 def main():
@@ -627,25 +615,27 @@ def main():
                 raise Failure(f"{database} is missing")
             for corner, process in CORNERS.items():
                 for mode in MODES:
-                    read_model(os.path.join(views, f"snipe_ltssm_{mode}_{process}.lib"))
+                    for path in model_paths(views, mode, process):
+                        read_model(path)
             times = run_sessions(repository, database, out_dir, arguments.jobs, arguments.timeout)
             flat_dir = out_dir
         else:
             times = {}
             flat_dir = os.path.join(start_dir, arguments.flat)
         lines.append(f"Timing models in {views} against flat timing from {flat_dir}")
+        lines.append("For each group, the arc furthest on the unsafe side of the flat timing, in ps (optimism,")
+        lines.append(f"a failure above {OPTIMISM_PS:.0f} ps), and the arc furthest on the safe side (pessimism).")
+        lines.append("")
         kinds = set()
         for corner, process in CORNERS.items():
             for mode in MODES:
                 flat = read_flat(os.path.join(flat_dir, f"flat_{mode}_{process}.txt"), mode, process)
-                result = compare(os.path.join(views, f"snipe_ltssm_{mode}_{process}.lib"), flat, mode, process)
-                kinds |= result["table_kinds"]
-                report(result, mode, process, lines)
-                if result["problems"]:
+                results = {path: compare(path, flat, side, kinds) for path, side in model_paths(views, mode, process).items()}
+                if report(results, flat, mode, process, lines):
                     status = 1
         lines.append("Tables read: " + ", ".join(f"{kind} arcs {table}" for kind, table in sorted(kinds)))
-        lines.append("Values are read at the flat session's load and slew, linear in each axis between the two")
-        lines.append("nearest points and along the end segment beyond the table.")
+        lines.append("Values are read at the flat session's slew, and at its load plus the pin's own capacitance,")
+        lines.append("linear in each axis between the two nearest points and along the end segment beyond the table.")
         if times:
             lines.append("Machine time of the sessions, wall and processor (minutes):")
             for (mode, process), (wall, processor) in sorted(times.items()):

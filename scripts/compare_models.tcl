@@ -2,6 +2,7 @@
 # (COMPARE_MODE, COMPARE_CORNER, COMPARE_OUT, and COMPARE_DB if not the final database)
 source flow/settings.tcl
 source flow/timing.tcl
+source flow/views_lib.tcl
 
 set database build/flow/final.odb
 if {[info exists ::env(COMPARE_DB)]} {
@@ -18,7 +19,6 @@ if {![file exists $database]} {
 
 # Session as in flow/views.tcl
 set ::clock_tree_built 1
-set ::timing_view 1
 read_db $database
 define_corners $corner
 foreach lib [corner_libs $corner] {
@@ -46,6 +46,36 @@ rename ::compare_set_input_delay ::set_input_delay
 rename ::compare_set_output_delay ::set_output_delay
 set_propagated_clock [all_clocks]
 
+proc ps {seconds} {
+  return [format %.3f [expr {$seconds * 1e12}]]
+}
+
+# Inputs from their pins, as in flow/views.tcl
+# The SDC's driving cells give the ports their slews, and their delay is left
+# to the top on both sides. What they add to the wires from the clock ports is
+# written for the report.
+proc port_wire_delays {} {
+  set delays {}
+  foreach port [all_inputs] {
+    set worst 0.0
+    set edges [[lindex [[sta::get_port_pin_error port $port] vertices] 0] out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      foreach arc [$edge timing_arcs] {
+        set worst [expr {max($worst, [lindex [$edge arc_delays $arc] end])}]
+      }
+    }
+    $edges finish
+    dict set delays [get_full_name $port] $worst
+  }
+  return $delays
+}
+sta::worst_slack_cmd max
+set driven [port_wire_delays]
+drivers_as_slews
+sta::worst_slack_cmd max
+set undriven [port_wire_delays]
+
 set result [open $out/flat_${mode}_$process.txt w]
 puts $result "SESSION $mode $process $database"
 
@@ -61,6 +91,12 @@ foreach port [all_inputs] {
 foreach port [all_outputs] {
   puts $result "PORT [get_full_name $port] out"
 }
+set signal_ports [concat [all_inputs] [all_outputs]]
+foreach port [get_ports *] {
+  if {[lsearch -exact $signal_ports $port] < 0} {
+    puts $result "PORT [get_full_name $port] supply"
+  }
+}
 set clock_names {}
 foreach clock [all_clocks] {
   set sources {}
@@ -69,10 +105,11 @@ foreach clock [all_clocks] {
   }
   lappend clock_names [get_name $clock]
   puts $result "CLOCK [get_name $clock] [join $sources ,]"
-}
-
-proc ps {seconds} {
-  return [format %.3f [expr {$seconds * 1e12}]]
+  foreach source $sources {
+    if {[dict exists $driven $source]} {
+      puts $result "DRIVER $source [ps [dict get $driven $source]] [ps [dict get $undriven $source]]"
+    }
+  }
 }
 
 # Loads and slews the constraints give
@@ -87,8 +124,8 @@ foreach port [all_inputs] {
 
 # Clock to output
 # Every clocked arrival at the port, less its launch edge, for each clock
-# edge and output transition. The model keeps the late one.
-proc clock_to_output {pass} {
+# edge and output transition, late and early
+proc clock_to_output {} {
   global result clock_names
   sta::worst_slack_cmd max
   foreach port [all_outputs] {
@@ -127,7 +164,7 @@ proc clock_to_output {pass} {
         if {[dict exists $found [list $clock $edge $rf min]]} {
           set early [ps [dict get $found [list $clock $edge $rf min]]]
         }
-        puts $result "OUTPUT $pass [get_full_name $port] $clock $edge $rf [ps $delay] $early"
+        puts $result "OUTPUT [get_full_name $port] $clock $edge $rf [ps $delay] $early"
       }
     }
   }
@@ -149,7 +186,7 @@ for {set index 0} {$index < $batch_size} {incr index} {
   }
 }
 
-proc input_checks {pass} {
+proc input_checks {} {
   global result data_inputs batch_size virtual_clocks
   for {set first 0} {$first < [llength $data_inputs]} {incr first $batch_size} {
     set batch [lrange $data_inputs $first [expr {$first + $batch_size - 1}]]
@@ -218,7 +255,7 @@ proc input_checks {pass} {
     }
     dict for {key found} $worst {
       lassign $found value pin role type
-      puts $result "INPUT $pass [join $key] [ps $value] $pin $role $type"
+      puts $result "INPUT [join $key] [ps $value] $pin $role $type"
     }
 
     # The first input of the batch again, from its own search of the whole
@@ -233,7 +270,7 @@ proc input_checks {pass} {
           set value [expr {[$end target_clk_delay] - [$end data_arrival_time] + [$end margin]}]
           set check hold
         }
-        puts $result "SAMPLE $pass [get_full_name $port] $rf [get_name [$end target_clk]] [dict get {^ rise v fall} [[$end target_clk_edge] transition]] $check [ps $value] [get_full_name [$end pin]]"
+        puts $result "SAMPLE [get_full_name $port] $rf [get_name [$end target_clk]] [dict get {^ rise v fall} [[$end target_clk_edge] transition]] $check [ps $value] [get_full_name [$end pin]]"
       }
     }
 
@@ -243,12 +280,12 @@ proc input_checks {pass} {
       unset_input_delay -clock model_input_${index}_fall -fall $port
       incr index
     }
-    puts "$pass: inputs [expr {$first + 1}] to [expr {$first + [llength $batch]}] of [llength $data_inputs]"
+    puts "inputs [expr {$first + 1}] to [expr {$first + [llength $batch]}] of [llength $data_inputs]"
   }
 }
 
 # Clock insertion delay, for the clock tree arcs
-proc insertion_delays {pass} {
+proc insertion_delays {} {
   global result clock_names
   sta::worst_slack_cmd max
   set found [dict create]
@@ -275,22 +312,14 @@ proc insertion_delays {pass} {
   }
   foreach clock $clock_names {
     if {[dict exists $found $clock min] && [dict exists $found $clock max]} {
-      puts $result "INSERTION $pass $clock [ps [dict get $found $clock min]] [ps [dict get $found $clock max]]"
+      puts $result "INSERTION $clock [ps [dict get $found $clock min]] [ps [dict get $found $clock max]]"
     }
   }
 }
 
-# Two passes: the sign-off constraints, then the same without derates, which
-# write_timing_model also sets aside
-foreach pass {derated plain} {
-  if {$pass == "plain"} {
-    unset_timing_derate
-  }
-  clock_to_output $pass
-  insertion_delays $pass
-  input_checks $pass
-  puts $result "DONE $pass"
-  flush $result
-}
+clock_to_output
+insertion_delays
+input_checks
+puts $result "DONE"
 close $result
 puts "compare_models: $mode $process written"
