@@ -10,10 +10,11 @@ west edge, where the clocks, resets and test ports also enter. The die is
 and registers are defined in the interface specification, and the design is
 described in the specification and floorplan document.
 
-Release 1.0 (run release-1.0) has the layout of route-7, shape for shape,
-and gives the same timing, clock and IR figures. Figures below name route-7
-where they were first measured there; the power is release-1.0's, whose
-workload run is longer.
+These notes describe release 1.0.1: the layout of release 1.0 (commit
+9c13183, run release-1.0, the layout of route-7 shape for shape) with the
+hand-off views written at commit 3271d33 (run release-1.0.1). Releases are
+named by commit. Figures below name route-7 where they were first measured
+there; the power is release-1.0's, whose workload run is longer.
 
 Hand-off views
 --------------
@@ -116,95 +117,98 @@ and no timing relation between the clocks is assumed.
 
 The target insertion delay from each clock port to the block's registers is
 350 ps at SS, the block's on-chip clock controllers included. The block holds
-the mean arrival between 320 and 350 ps in the functional and capture modes,
-with at most 80 ps of skew in each domain, and the top balances its other
-blocks to the same 350 ps. The clock report of route-7 (``scripts/clock_report``
-on the final database, with extracted parasitics) measured at SS:
+the nominal mean arrival (SS delays without the OCV derates) between 320 and
+350 ps in the functional and capture modes, with at most 80 ps of skew in
+each domain, and the top balances its other blocks to the same 350 ps on
+nominal delays. Arrivals count from the ideal edge at the SDC's driving cell
+on the clock port. The clock report of the release-1.0 rebuild
+(``scripts/clock_report`` on the final database, with extracted parasitics,
+commit 3a73e8c) measured at SS:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 12 12 12 12 12 16
+   :widths: 10 10 10 10 10 10 10 10 10 10
 
    * - Mode
      - Domain
      - Clock
-     - Mean, ps
-     - Min, ps
-     - Max, ps
+     - Nominal mean, ps
+     - Nominal min, ps
+     - Nominal max, ps
+     - Late mean, ps
+     - Midpoint, ps
      - Skew, ps
      - Registers
    * - ``func``
      - ``seq_clk``
      - ``seq_clk``
+     - 311.1
+     - 288.1
+     - 328.8
      - 326.6
-     - 302.5
-     - 345.3
+     - 304.4
      - 42.8
      - 1,009
    * - ``func``
      - ``pclk``
      - ``pclk``
+     - 320.9
+     - 304.6
+     - 346.7
      - 336.9
-     - 319.8
-     - 364.1
+     - 312.9
      - 44.3
      - 12,556
    * - ``func``
      - ``cfg_clk``
      - ``cfg_clk``
+     - 328.2
+     - 321.4
+     - 333.8
      - 344.6
-     - 337.4
-     - 350.5
+     - 322.5
      - 13.1
      - 193
    * - ``capture``
      - ``seq_clk``
      - ``seq_clk``
+     - 311.6
+     - 288.7
+     - 329.4
      - 327.2
-     - 303.1
-     - 345.8
+     - 304.7
      - 42.7
      - 1,009
    * - ``capture``
      - ``pclk``
      - ``pclk``
+     - 320.4
+     - 304.1
+     - 346.3
      - 336.4
-     - 319.3
-     - 363.6
+     - 312.2
      - 44.3
      - 12,556
    * - ``capture``
      - ``cfg_clk``
      - ``scan_clk``
+     - 324.0
+     - 317.2
+     - 329.6
      - 340.2
-     - 333.0
-     - 346.1
+     - 318.1
      - 13.1
      - 193
-   * - ``shift``
-     - ``seq_clk``
-     - ``scan_clk``
-     - 297.4
-     - 273.3
-     - 316.0
-     - 42.7
-     - 1,009
-   * - ``shift``
-     - ``pclk``
-     - ``scan_clk``
-     - 305.3
-     - 288.2
-     - 332.5
-     - 44.3
-     - 12,556
-   * - ``shift``
-     - ``cfg_clk``
-     - ``scan_clk``
-     - 340.2
-     - 333.0
-     - 346.1
-     - 13.1
-     - 193
+
+The late mean is what setup sees, with the 5% late derate, and skew is read
+on the late arrivals. The midpoint lies halfway between the early and late
+derated means. The sign-off command's clock arrival takes that midpoint over
+every register of a clock, the controllers' own flops at the root included,
+and gave 302.3, 312.7 and 322.5 ps for ``seq_clk``, ``pclk`` and ``cfg_clk``
+in func on the same database.
+The ``seq_clk`` nominal mean is 9 ps under the window. It is listed as open
+in ``signoff/pending``, and the tree is re-tuned in the next release that
+changes the layout.
 
 Skew is the maximum less the minimum arrival over the domain's registers.
 The SRAM clock pins are left out of it. The 320 to 350 ps window does not
@@ -516,7 +520,7 @@ Timing models
 
 The Liberty models describe the block at its ports only. Their arcs
 count from the clock pins, so they carry the block's own insertion delay
-(means of 327 to 345 ps at SS), and the top adds no latency for the block's
+(nominal means of 311 to 328 ps at SS, late derated 327 to 345 ps), and the top adds no latency for the block's
 tree in timing. In its clock tree, the top treats each clock pin of the block
 as a sink as deep as the mean arrival in the clock table. The models also
 give a minimum and maximum clock tree path for each clock pin. For

@@ -170,7 +170,7 @@ FF, and area is standard-cell area over the core. Times are in ps.
      - n/a
      - `review_1.rst`
    * - release-1.0
-     - d6e3972 (started at 170c406; stages from synthesis to GDS read the same files at both)
+     - d6e3972 (started at 170c406; stages from synthesis to GDS read the same files at both); release 1.0 is commit 9c13183
      - every stage from an empty build folder by ``make release``, ``signoff run --release``, own checks, then ``make views`` (release 1.0; SIGNOFF PASS, layout as route-7)
      - +18.1 (sign-off, func SS)
      - 0
@@ -179,3 +179,13 @@ FF, and area is standard-cell area over the core. Times are in ps.
      - none; DRC clean
      - 12,633 um2 of cells
      - `release_1.rst`
+   * - release-1.0.1
+     - 9c13183 (release 1.0's layout, every stage at that commit), then 3271d33 (views)
+     - every stage from an empty build folder by ``make release`` at 9c13183 (SIGNOFF PASS, layout as release-1.0), then ``make views`` and the views' checks at 3271d33 (release 1.0.1)
+     - +18.1 (sign-off, func SS)
+     - 0
+     - +7.4 (sign-off, shift FF)
+     - 0
+     - none; DRC clean
+     - 12,633 um2 of cells
+     - `release_1_0_1.rst`

@@ -13,9 +13,10 @@ file that the stages from synthesis to GDS read differs between the two
 commits (``git diff 170c406 d6e3972`` touches ``tb/``, the Makefile's views
 and check targets, new scripts and documents), and every stage stamp of the
 folder matches d6e3972. The sign-off command, the own checks and
-``make views`` ran at d6e3972. The commits from d6e3972 to the tag ``v1.0``
-change documents, run records and the README only, so this run's folder
-serves for the tag.
+``make views`` ran at d6e3972. The commits from d6e3972 to 9c13183, which
+names release 1.0, change documents, run records and the README only, so
+this run's folder serves for that commit. A later rebuild ran at 9c13183
+alone from its first stage to its last (``release_1_0_1.rst``).
 
 Verdict
 -------

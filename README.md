@@ -23,23 +23,31 @@ dark grey, and the 24 hatched stripes are the M7 bands that the top level
 keeps. Routing, fill and taps are not drawn; `runs/route_7.png` shows the
 routed layout, which release 1.0 repeats shape for shape.
 
-**Release 1.0 is signed off.** It is tagged `v1.0`. Its build inputs are
-those of commit d6e3972, at which the release run ran; the commits from
-there to the tag change documents and run records only. The release run (`runs/release_1.rst`) ran `make release` in an empty build
-folder: every stage to GDS, `signoff run --release` in all three modes at
-SS, TT and FF with extracted parasitics, and the project's own checks. The
-command ended in **`SIGNOFF PASS`** under the release bars (29 passed, five
-not applicable, nothing open), every own check passed, and `make views` then
-wrote the hand-off views in the same folder. The layout is route-7's shape
-for shape. Every figure in the table below comes from that run (release-1.0, commit
-d6e3972) unless its row names another.
+Releases are named by commit; the repository keeps no tags.
 
-The hand-off views and the integration notes (`doc/integration.rst`) give
-the chip team stand-alone SDC for each mode and corner, timing models, the
-abstract, netlist, SPEF and GDS. Their own checks pass on release 1.0's
-views: the SDC against the flow's timing (every mode and corner within 0.001 ps), the models against
-the flat timing (every arc explained by the derates and the doubled output load) and the abstract against the interface
-specification (83 items).
+| Release | Commit | What it is | Record |
+|---|---|---|---|
+| 1.0 | 9c13183 | Layout and views; build inputs as at d6e3972 | `runs/release_1.rst`, rebuilt in `runs/release_1_0_1.rst` |
+| 1.0.1 | 3271d33 | Release 1.0's layout; new timing models and clock report | `runs/release_1_0_1.rst` |
+
+**Release 1.0 is signed off.** A rebuild of commit 9c13183 from an empty
+build folder by `make release`, at that one commit from the first stage to
+the last (`runs/release_1_0_1.rst`), ended in **`SIGNOFF PASS`** under the
+release bars (29 passed, five not applicable, nothing open) with every own
+check passing, and repeated release 1.0's layout: the same detailed-routing
+marker counts pass by pass, the same three ECO swaps, and a layout picture
+identical byte for byte to route-7's. Every figure in the table below comes
+from that rebuild (release-1.0) unless its row names another.
+
+**Release 1.0.1** changes no layout. `make views` at commit 3271d33 wrote
+the hand-off views from the rebuilt release-1.0 database. Its timing models
+carry the block's derates and the output load once, and give the early
+clock-to-output for hold in models of their own. The views' own checks pass
+(`runs/release_1_0_1.rst`): every arc of the twelve models within 0.001 ps
+of flat timing, the stand-alone SDC against the flow's timing, and the
+abstract against the interface specification. The insertion window is now
+held on the nominal arrival, and `seq_clk` misses it by 9 ps, which
+`signoff/pending` lists (see Open items).
 
 The RTL is frozen at commit f7385d2 (`doc/plan.rst`, section RTL freeze); a
 later RTL change needs a reason from a report, a review or a failing test.
@@ -62,8 +70,8 @@ The outline that the 54% starting utilization gave is 229.50 x 114.75 um
 | Scan chains | at most 600 flops, one domain each | 48 chains, longest 292; all shift | release-1.0, own checks |
 | M7 tracks kept for the top | one third | 33.5% (1,200 of 3,586) | release-1.0, floorplan check |
 | SLVT share | at most 32% of cells | 1.1% | release-1.0, own checks |
-| Insertion delay at SS, func | 320 to 350 ps mean | seq_clk 326.6, pclk 336.9, cfg_clk 344.6 | release-1.0, clock report |
-| Insertion delay at SS, capture | 320 to 350 ps mean | seq_clk 327.2, pclk 336.4, cfg_clk 340.2 | release-1.0, clock report |
+| Insertion delay at SS, func | 320 to 350 ps nominal mean | seq_clk 311.1 (open), pclk 320.9, cfg_clk 328.2; late derated 326.6, 336.9, 344.6 | release-1.0, clock report at 3a73e8c |
+| Insertion delay at SS, capture | 320 to 350 ps nominal mean | seq_clk 311.6 (open), pclk 320.4, cfg_clk 324.0; late derated 327.2, 336.4, 340.2 | release-1.0, clock report at 3a73e8c |
 | Clock skew | 80 ps per domain | 44.3 ps worst | release-1.0, clock report |
 | Static IR drop | 3% per rail | VDD 2.09%, VSS 1.48% | release-1.0 |
 | Routing and DRC | no marker, no violation | none, none (258 rules, 56 of 276 windows; 212 windows over eight draws) | release-1.0, review-1 |
@@ -85,12 +93,12 @@ the machine's `signoff` command, which is the project's sign-off.
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, side by side with the reset X check, the clock-pulse check, the flow through global placement, the early sign-off run on the placed database and the floorplan and scan check (`.ci/run` calls it) |
 | `make` | Synthesis, floorplan, power grid, scan, placement and the floorplan check |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make final` | Clock tree and global route (each with a shift-mode hold session), detailed routing, the ECO on the routed database (threshold swaps for setup and slow edges, nothing moves), fill, the GDS and the final report |
-| `make views` | Hand-off views from the final database: GDS, LEF, netlist, SPEF, and a stand-alone SDC and a timing model for each mode at SS and FF (`doc/integration.rst`) |
+| `make views` | Hand-off views from the final database: GDS, LEF, netlist, SPEF, and for each mode at SS and FF a stand-alone SDC and two timing models, one for setup and an early one for hold (`doc/integration.rst`) |
 | `make ir-estimate` | A static IR estimate of the placed database, for comparing grids before routing |
-| `make clock-report` | Insertion delay and skew per domain, mode and corner on the tree stage's database (`scripts/clock_report` takes any database) |
+| `make clock-report` | Insertion delay (nominal, late and early) and skew per domain, mode and corner on the tree stage's database (`scripts/clock_report` takes any database) |
 | `make signoff` | Every stage to GDS, then `signoff run` and the project's own checks |
 | `make release` | The same chain with `signoff run --release`, the release bars, with nothing open |
-| `make check-handoff-sdc`, `make compare-models`, `make check-abstract` | Checks of the hand-off views in `build/views/`: the stand-alone SDC read with the hand-off netlist and SPEF against the flow's timing (within 1 ps), the timing models arc by arc against the flat timing, and the LEF against the interface specification and floorplan |
+| `make check-handoff-sdc`, `make compare-models`, `make check-abstract` | Checks of the hand-off views in `build/views/`: the stand-alone SDC read with the hand-off netlist and SPEF against the flow's timing (within 1 ps), the timing models arc by arc against the flat timing (none more than 1 ps optimistic), and the LEF against the interface specification and floorplan |
 | `make floorplan-image` | The floorplan picture above, from the final database |
 | `make check-floorplan-demo`, `make clock-report-demo`, `make own-checks-demo`, `make check-handoff-sdc-demo`, `make compare-models-demo`, `make check-abstract-demo`, `make floorplan-image-demo` | Each of the project's checks run once on a broken input (`tests/cases/`); each target passes only if the check fails there |
 | `make reset-xcheck`, `make clock-pulses` | The four-state reset check and the clock-controller pulse check |
@@ -120,12 +128,16 @@ content of its inputs changes.
   rather than the 50 ps lead first planned, and microcode bank 1 is 12.7 ps
   late; the specification's clocking section now describes this, with the
   SRAM path slacks (sequencer loop +234.9 ps at SS) and the reason.
-- The timing models leave out the block's derates, count the output load
-  twice (up to +80 ps on 10 fF outputs at SS) and give only the late
-  clock-to-output, which reads hold at the top's registers up to 142 ps
-  optimistic at FF. Taking the loads off before `write_timing_model` did not
-  change the models. The integration notes give the figures and ask the top
-  to check hold on the block's outputs with the hand-off SDC and netlist.
+- The `seq_clk` tree's nominal mean arrival at SS is 311.1 ps in func and
+  311.6 ps in capture, 9 ps under the window of 320 to 350 ps
+  (`signoff/pending`, row `insertion_seq_clk`). The tree stage padded the
+  root to a late derated target, one buffer short of the nominal window.
+  The tree is re-tuned in the next release that changes the layout, and a
+  release run's clock report allows no such row.
+- The timing models agree with flat timing only at the loads and slews of
+  the hand-off SDC and near them. Away from the hand-off loads they were
+  checked once, on a tree-stage database, within 1 ps up to 40 fF. Their
+  output slew tables are the writer's late ones in the early models too.
 - DRC runs on sampled windows: eight draws covered 212 of the 276 windows,
   and 64 were never drawn, 34 of them over SRAMs (review-1).
 - Mutant 12 of seed 1 (microcode bank 1 read enable stuck on) survives. We
