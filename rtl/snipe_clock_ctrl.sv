@@ -56,10 +56,13 @@ module snipe_clock_ctrl (
   end
 
   // Gate and muxes
+  // The test enable stays low, because this gate cuts the capture pulses and
+  // the scan mux does not select it in shift.
   snipe_clock_gate u_clock_gate (
-    .clk    (func_clk),
-    .enable (pulse_q[1]),
-    .gclk   (gated_clk)
+    .clk         (func_clk),
+    .enable      (pulse_q[1]),
+    .test_enable (1'b0),
+    .gclk        (gated_clk)
   );
 
   snipe_clock_mux u_scan_mux (

@@ -2,13 +2,14 @@
 module snipe_clock_gate (
   input  logic clk,
   input  logic enable,
+  input  logic test_enable,
   output logic gclk
 );
 
   ICGx2_ASAP7_75t_R u_icg (
     .CLK  (clk),
     .ENA  (enable),
-    .SE   (1'b0),
+    .SE   (test_enable),
     .GCLK (gclk)
   );
 

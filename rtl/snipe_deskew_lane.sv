@@ -8,6 +8,7 @@
 module snipe_deskew_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        write_request,
   input  logic [45:0] write_word,
@@ -32,6 +33,7 @@ module snipe_deskew_lane (
   logic [5:0]  write_pointer_q;
   logic [5:0]  read_pointer_q;
   logic        marker_written;
+  logic        write_clock;
 
   // A lane holds at most 32 unread words
   assign full = (issue_pointer_q[4:0] == read_pointer_q[4:0]) && (issue_pointer_q[5] != read_pointer_q[5]);
@@ -89,6 +91,16 @@ module snipe_deskew_lane (
 
   assign has_word = (write_pointer_q != read_pointer_q);
 
+  // Write clock gate
+  // The read port stays on the free clock, because its enable is gathered
+  // across the lane row in the cycle before the edge.
+  snipe_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable_q | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (write_clock)
+  );
+
   fakeregfile_32x46 u_ram (
     .rdata_out(read_word),
     .raddr_in(read_pointer_q[4:0]),
@@ -98,7 +110,7 @@ module snipe_deskew_lane (
     .wen_in(write_enable_q),
     .wmask_in({46{1'b1}}),
     .rclk(clk),
-    .wclk(clk)
+    .wclk(write_clock)
   );
 
 endmodule

@@ -248,6 +248,7 @@ module snipe_ltssm #(
   snipe_results u_results (
     .clk         (seq_clock),
     .rst_n       (seq_reset_n),
+    .scan_en     (scan_en),
     .seq_write   (results_seq_write),
     .seq_addr    (results_seq_addr),
     .seq_wdata   (results_seq_wdata),
@@ -265,6 +266,7 @@ module snipe_ltssm #(
   ) u_pclk_core (
     .clk                 (pclk_clock),
     .rst_n               (pclk_reset_n),
+    .scan_en             (scan_en),
     .seq_ready           (pclk_seq_ready),
     .cfg_ready           (pclk_cfg_ready),
     .pipe_rx_data        (pipe_rx_data),

@@ -4,6 +4,7 @@ module snipe_pclk_core #(
 ) (
   input  logic         clk,
   input  logic         rst_n,          // synchronized pclk reset, used synchronously
+  input  logic         scan_en,        // test enable of the clock gates
 
   // other domains seen from pclk (synchronized here by the reset unit)
   input  logic         seq_ready,      // seq_clk domain out of reset
@@ -209,6 +210,7 @@ module snipe_pclk_core #(
     snipe_deskew_lane u_buffer (
       .clk,
       .rst_n,
+      .scan_en,
       .write_request(write_request[i]),
       .write_word(write_word[46*i +: 46]),
       .aligned(deskew_aligned),

@@ -2,6 +2,7 @@
 module snipe_results (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        seq_write,
   input  logic [7:0]  seq_addr,
@@ -23,6 +24,7 @@ module snipe_results (
   logic        ram_write;
   logic [7:0]  ram_addr;
   logic [31:0] ram_wdata;
+  logic        ram_clock;
 
   // Arbitration
   // A sequencer write always goes first. The port access waits in pending_q
@@ -44,8 +46,18 @@ module snipe_results (
   assign ram_addr = seq_write ? seq_addr : port_addr;
   assign ram_wdata = seq_write ? seq_wdata : port_wdata;
 
+  // Clock gate
+  // The macro's one clock serves reads and writes. Without an edge it holds
+  // its read data as it does with ce_in low, so the gate can follow ce_in.
+  snipe_clock_gate u_ram_gate (
+    .clk         (clk),
+    .enable      (ram_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (ram_clock)
+  );
+
   fakeram7_256x32 u_ram (
-    .clk     (clk),
+    .clk     (ram_clock),
     .ce_in   (ram_enable),
     .we_in   (ram_write),
     .addr_in (ram_addr),
