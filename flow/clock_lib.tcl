@@ -1,7 +1,7 @@
 # Clock-tree procedures used by the tree stage and scripts/clock_report.tcl
 
 # Domain of a clock net, found by walking the tree up to the mux at its root:
-# a controller's test mux or the cfg clock mux. Nets above the muxes, which
+# a controller's test mux or the cfg clock mux, through buffers and clock gates. Nets above the muxes, which
 # clock only the controllers' own flops, have no domain.
 set ::tree_roots [dict create \
   u_clocks/u_seq_ctrl/u_test_mux/u_ao22 seq_clk \
@@ -32,12 +32,14 @@ proc net_domain {net} {
       set domain [dict get $::tree_roots [$driver getName]]
       break
     }
-    if {![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} {
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV|HB|CKINV|ICG)} $master]} {
       break
     }
     set net NULL
     foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"
+          && (![string match ICG* $master] || [[$iterm getMTerm] getName] == "CLK")} {
         set net [$iterm getNet]
       }
     }
@@ -48,13 +50,13 @@ proc net_domain {net} {
   return $domain
 }
 
-# Clock pins of one domain's registers, without SRAMs and without the
+# Clock pins of one domain's registers, without SRAMs, clock gates and the
 # controllers' own flops, as timing pins
 proc domain_clock_pins {domain} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential]} {
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {

@@ -49,6 +49,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# SRAM clock gates
+# The RTL's gates are the small RVT cell. A gate drives one SRAM clock pin of
+# 25 fF, so it becomes the SLVT cell of twice the drive.
+foreach inst [$block getInsts] {
+  if {![regexp {^u_clocks/} [$inst getName]] && [[$inst getMaster] getName] == "ICGx2_ASAP7_75t_R"} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+  }
+}
 estimate_parasitics -placement
 
 # Port buffers
@@ -167,20 +176,32 @@ dict for {clock root} $roots {
 # SRAM clock pins
 # The builder would put every SRAM on a macro tree of its own, clocked far from
 # the registers around it. They are taken off now and hung on the register
-# tree afterwards.
+# tree afterwards. A gated SRAM clock pin stays on its gate's output, and the
+# gate's clock input is taken off and hung in its place, so the gate moves
+# with the pin and no pin leaves its gate.
 set sram_pins {}
+set gated_pins 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[lsearch {clk wclk rclk} [[$iterm getMTerm] getName]] >= 0 && [$iterm getNet] != "NULL"} {
-      lappend sram_pins [list $iterm [[$iterm getNet] getName]]
-      $iterm disconnect
+    if {[lsearch {clk wclk rclk} [[$iterm getMTerm] getName]] < 0 || [$iterm getNet] == "NULL"} {
+      continue
     }
+    set driver [driver_inst [$iterm getNet]]
+    if {$driver != "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+      if {[llength [[$iterm getNet] getITerms]] != 2} {
+        utl::error FLW 36 "the gate of [$inst getName]/[[$iterm getMTerm] getName] drives other pins too"
+      }
+      set iterm [$driver findITerm CLK]
+      incr gated_pins
+    }
+    lappend sram_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
   }
 }
-puts "SRAM clock pins taken off: [llength $sram_pins]"
+puts "SRAM clock pins taken off: [llength $sram_pins], $gated_pins of them behind their gates"
 
 # Controller cells stay at the west edge
 # The builder moves a mux or gate in the clock path to the middle of its
@@ -271,10 +292,12 @@ estimate_parasitics -placement
 # estimate here (clock wires at M5's RC, before the SRAM taps and repairs)
 # read the func means at SS later than route-4's tree did once it was routed
 # again with clock nets from M5 up and extracted: by 18.8 ps for pclk, 15.5
-# for seq_clk and -8.0 for cfg_clk. Each floor is a routed mean of 337 ps plus
-# that offset. With the matched delays now within a few ps, capture should
-# come out 1 to 4 ps below func, so both sit near the middle of 320 to 350.
-set routed_target 337.0
+# for seq_clk and -8.0 for cfg_clk. Each floor is a routed mean of 352 ps plus
+# that offset. The window of 320 to 350 ps holds the nominal mean, without
+# OCV, and the late derate makes the arrivals read here 5% longer, so 352 ps
+# is a nominal 335. With the matched delays now within a few ps, capture
+# should come out 1 to 4 ps below func, so both sit near the middle.
+set routed_target 352.0
 set routed_offset [dict create pclk 18.8 seq_clk 15.5 cfg_clk -8.0]
 dict for {clock root} $roots {
   set spread [arrival_spread [domain_clock_pins $clock]]
@@ -481,11 +504,16 @@ foreach entry $hung {
   }
 }
 
+# A gated SRAM is tapped one gate delay earlier
+set gate_delay 25.0
 set feeds {}
 dict for {name iterms} $sram_taps {
   set first [lindex $iterms 0]
   set point [box_center [$first getBBox]]
   set goal [expr {[dict get $domain_means [net_domain [$first getNet]]] - $sram_lead - $sram_buffer_delay}]
+  if {[string match ICG* [[[$first getInst] getMaster] getName]]} {
+    set goal [expr {$goal - $gate_delay}]
+  }
   set feed [feed_net [$first getNet]]
   while {$feed != "NULL"} {
     set tap [nearest_load $feed $point]
@@ -594,6 +622,16 @@ foreach entry $sram_buffers {
     set arrival [pin_arrival [sink_pin $iterm]]
     puts [format "%s behind %s on %s, %.1f ps, %.1f ps ahead" [get_full_name [sink_pin $iterm]] \
       [$buffer getName] [$input_net getName] $arrival [expr {$mean - $arrival}]]
+    set gate [$iterm getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+      foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set arrival [pin_arrival [sink_pin $load]]
+          puts [format "  gated %s, %.1f ps, %.1f ps ahead" [get_full_name [sink_pin $load]] \
+            $arrival [expr {$mean - $arrival}]]
+        }
+      }
+    }
   }
 }
 
