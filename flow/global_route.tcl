@@ -40,6 +40,11 @@ utl::teeFileEnd
 # path that crosses the lane row (u_regs lane_offset to reg_rdata), so the
 # setup margin is 40 ps; 85 endpoints were under 20 ps.
 global_route -start_incremental
+# A placement repair buffer in the condition unit drove 106 loads, which read
+# 223 ps of slew here and 342 ps extracted (power-2, against 320). Nets over
+# 80 loads, 21 of them there, are split, so no net leans that far on the
+# estimate.
+set_max_fanout 80 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 40
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
