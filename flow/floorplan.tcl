@@ -52,21 +52,12 @@ foreach inst [$block getInsts] {
 puts [format "Synthesized area: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
 # Outline
-# The die is exactly twice as wide as tall, the core is inset by core_margin,
-# and the row count is chosen so that cells and macros fill 54% of the core.
+# The die is exactly twice as wide as tall and the core is inset by
+# core_margin. Its height was chosen at RTL freeze so that cells and macros
+# filled 54% of the core, and it stays there for later RTL changes (release
+# 1.1's clock gates grew the synthesized area by one row's worth).
 set row_height 0.27
-set target_core [expr {($cell_area + $macro_area) / $target_utilization}]
-set best_rows 0
-set best_error 1e9
-for {set rows 100} {$rows < 2000} {incr rows} {
-  set die_height [expr {2 * $core_margin + $rows * $row_height}]
-  set core_width [expr {floor(($aspect_ratio * $die_height - 2 * $core_margin) / $site_width) * $site_width}]
-  set error [expr {abs($rows * $row_height * $core_width - $target_core)}]
-  if {$error < $best_error} {
-    set best_error $error
-    set best_rows $rows
-  }
-}
+set best_rows [expr {round(($frozen_die_height - 2 * $core_margin) / $row_height)}]
 set core_height [expr {$best_rows * $row_height}]
 set die_height [expr {2 * $core_margin + $core_height}]
 set die_width [expr {$aspect_ratio * $die_height}]
