@@ -298,7 +298,9 @@ estimate_parasitics -placement
 # is a nominal 335. With the matched delays now within a few ps, capture
 # should come out 1 to 4 ps below func, so both sit near the middle.
 set routed_target 352.0
-set routed_offset [dict create pclk 18.8 seq_clk 15.5 cfg_clk -8.0]
+# With the SRAM gates (power-2) pclk came out 11.4 ps under its estimate
+# here, not 18.8, and one pad took its nominal mean to 349.5 ps.
+set routed_offset [dict create pclk 11.4 seq_clk 15.5 cfg_clk -8.0]
 dict for {clock root} $roots {
   set spread [arrival_spread [domain_clock_pins $clock]]
   set count 0
