@@ -261,12 +261,18 @@ clock-report: $(BUILD)/6_cts.odb
 	CLOCK_DB=$< OUT_DIR=build/checks/clock_report_cts scripts/clock_report
 
 # The clock report must fail on a database whose pclk tree root has an extra
-# delay chain (tests/cases/slow_clock_root.tcl); this target passes only if it does.
+# delay chain (tests/cases/slow_clock_root.tcl), and on one with a deskew
+# SRAM's write clock taken off its gate (tests/cases/ungate_sram.tcl); this
+# target passes only if it does.
 clock-report-demo: $(BUILD)/6_cts.odb
 	GOOD_DB=$< BAD_DB=$(BUILD)/bad_clock.odb $(OPENROAD) tests/cases/slow_clock_root.tcl
 	CLOCK_DB=$(BUILD)/bad_clock.odb OUT_DIR=build/checks/clock_report_bad scripts/clock_report \
 	  > $(BUILD)/bad_clock.log 2>&1; test $$? -ne 0
 	grep 'mean outside' $(BUILD)/bad_clock.log
+	GOOD_DB=$< BAD_DB=$(BUILD)/ungated_sram.odb $(OPENROAD) tests/cases/ungate_sram.tcl
+	CLOCK_DB=$(BUILD)/ungated_sram.odb OUT_DIR=build/checks/clock_report_ungated scripts/clock_report \
+	  > $(BUILD)/ungated_sram.log 2>&1; test $$? -ne 0
+	grep 'deskew_lane.*5.*u_ram/wclk FAIL: expected its own gate' $(BUILD)/ungated_sram.log
 
 # Checks
 # PLACED_DB=$(BUILD)/5_1_global.odb holds the globally placed database to the same targets.

@@ -50,6 +50,15 @@ foreach macro $macro_masters {
 }
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, as
+# scan_en holds the SRAM gates in shift. The report holds their SE at 0
+# instead, which leaves the CLK to GCLK delay as it is.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_clocks/* [$inst getName]]} {
+    set_case_analysis 0 [get_pins [$inst getName]/SE]
+  }
+}
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -72,16 +81,65 @@ set clocks [dict create \
   capture {seq_clk seq_clk pclk pclk cfg_clk scan_clk} \
   shift {seq_clk scan_clk pclk scan_clk cfg_clk scan_clk}]
 
+# Arrivals
+proc early_mean {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_min_rise]
+    if {$arrival != "" && abs($arrival) < 1e9} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [expr {$sum / $count}]
+}
+
+# The late derated arrival (the SDC's 5% OCV) is what setup sees, and its
+# spread is the skew we hold to 80 ps. The insertion window is held on the
+# nominal arrival, with the derates taken off, since the controller balances
+# its blocks' trees without OCV. Both count from the ideal clock edge at the
+# port's driving cell, as the SDC has it.
+set figures [dict create]
 foreach {domain clock} [dict get $clocks $mode] {
-  set spread [arrival_spread [domain_clock_pins $domain]]
-  if {$spread == {}} {
+  set pins [domain_clock_pins $domain]
+  set late [arrival_spread $pins]
+  set early [early_mean $pins]
+  if {$late == {} || $early == {}} {
     puts "ERROR no arrival in the $domain domain in $mode at $corner"
     exit 1
   }
-  lassign $spread mean low high count
-  puts [format "ROW %s %s %s %s %.1f %.1f %.1f %d" $mode $corner $domain $clock $mean $low $high $count]
+  dict set figures $domain [list $clock $pins $late $early]
+}
 
-  # SRAM clock pins against the registers' mean
+unset_timing_derate
+foreach {domain clock} [dict get $clocks $mode] {
+  lassign [dict get $figures $domain] clock pins late early_mean
+  lassign $late late_mean late_low late_high count
+  set nominal [arrival_spread $pins]
+  if {$nominal == {}} {
+    puts "ERROR no nominal arrival in the $domain domain in $mode at $corner"
+    exit 1
+  }
+  lassign $nominal mean low high nominal_count
+  set port ""
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    set arrival [pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    if {[$iterm isInputSignal] && $arrival != "" && ($port == "" || $arrival < $port)} {
+      set port $arrival
+    }
+  }
+  if {$port == "" || $nominal_count != $count} {
+    puts "ERROR no nominal arrival at the $clock port or at some $domain registers in $mode at $corner"
+    exit 1
+  }
+  puts [format "ROW %s %s %s %s %.1f %.1f %.1f %.1f %.1f %.1f %.1f %.1f %d" $mode $corner $domain $clock \
+    $mean $low $high $late_mean $late_low $late_high $early_mean $port $count]
+
+  # SRAM clock pins against the registers' nominal mean
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -98,6 +156,41 @@ foreach {domain clock} [dict get $clocks $mode] {
         exit 1
       }
       puts [format "SRAM %s %s %s %s %.1f" $mode $corner $domain [get_full_name $pin] [expr {$arrival - $mean}]]
+    }
+  }
+}
+
+# SRAM clock gates
+# Each deskew SRAM's write clock and the results SRAM's clock pass a gate of
+# their own (rtl/snipe_deskew_lane.sv, rtl/snipe_results.sv). The gate must
+# drive that pin alone, and no other SRAM clock pin may sit behind a gate.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {[lsearch {clk wclk rclk} $pin_name] < 0} {
+      continue
+    }
+    set name [$inst getName]/$pin_name
+    set gated [expr {[string match *u_deskew_lane*/wclk $name] || $name == "u_results/u_ram/clk"}]
+    set net [$iterm getNet]
+    set driver ""
+    if {$net != "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+    }
+    set behind [expr {$driver != "" && [string match ICG* [[$driver getMaster] getName]]}]
+    if {$gated && $behind && [llength [$net getITerms]] == 2} {
+      puts "GATE $name behind [$driver getName] ok"
+    } elseif {!$gated && !$behind} {
+      puts "GATE $name free ok"
+    } else {
+      puts "GATE $name FAIL: expected [expr {$gated ? {its own gate} : {no gate}}]"
     }
   }
 }
