@@ -898,6 +898,63 @@ The project's scripts cover what the sign-off command does not measure:
 
 The measured figures are given in the run records and in the README.
 
+Power
+-----
+
+Release 1.0 draws 173.7 mW at TT on the bench's workload run (release-1.0,
+``signoff run``, ``power_mw``). Of that, 39.5 mW is the fixed SRAM figure
+that the drop analysis adds to each macro ([power.macro_mw] in the locked
+limits) and cannot move. The rest, 134.2 mW over the instances of
+``power/instances.tsv``, splits as follows (``scripts/power_breakdown.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - Group
+     - Instances
+     - mW
+   * - Deskew SRAMs (``fakeregfile_32x46``)
+     - 16
+     - 88.21
+   * - Registers
+     - 13,774
+     - 18.40
+   * - Clock tree buffers
+     - 827
+     - 14.48
+   * - Other logic
+     - 68,027
+     - 5.67
+   * - Microcode SRAMs (``fakeram_256x64``)
+     - 2
+     - 4.83
+   * - Results SRAM (``fakeram7_256x32``)
+     - 1
+     - 2.42
+   * - Hold buffers
+     - 5,784
+     - 0.21
+
+The SRAM views charge 1.345 pJ on every edge of each port clock, whether or
+not the port is enabled, so the deskew SRAMs take 88 mW while their write
+ports are enabled on only 17.5% of the pclk edges of the workload run (93.7%
+while the receive stream lasts). Register power is almost all clock-pin
+power, and the largest bank, the 16 ordered-set histories (2,432 flops,
+3.05 mW), loads on 0.3% of the edges.
+
+The plan for release 1.1 is to gate SRAM clocks where an access idles for
+long stretches: the deskew write ports and the results SRAM, 17 gates that
+should save about 38 mW on this workload. The microcode SRAMs stay on the
+free clock, since the sequencer loop resolves their address in the cycle
+before the edge, and so do the deskew read ports, whose enable is gathered
+across the lane row. Register banks can be gated by their load enables
+later, each gate replacing its bank's hold mux and open during reset; the
+histories would save about 2.7 mW and every other bank under 0.5 mW, and
+each gated bank needs a subtree balanced against its ungated siblings, so
+release 1.1 leaves them ungated. The target is at most 165 mW at TT on the
+workload run, with every other target of release 1.0 kept.
+
 RTL freeze
 ----------
 
@@ -911,6 +968,28 @@ route-6, route-7 and release-1.0. A later change to the RTL needs a reason from 
 review or a failing test, given in its commit message and run record, and the
 outline of 229.50 x 114.75 um (die) that the 54% starting utilization gave
 stays as it is.
+
+For release 1.1 the RTL changes once more, for power (section Power):
+
+* The clock-gate wrapper takes a test enable on the ICG's SE pin. The SRAM
+  gates take ``scan_en`` there, so in shift every gated clock passes each
+  ``scan_clk`` edge. The clock controllers' capture gates tie it low, since
+  the scan mux does not select them in shift.
+* Each deskew SRAM's write clock ``wclk`` passes a gate enabled by
+  ``write_enable_q``, the register that also drives ``wen_in``, or by the
+  pclk reset. The read clock stays free, because ``ren_in`` is gathered
+  across the lane row in the cycle before the edge.
+* The results SRAM's one clock passes a gate enabled by ``ce_in``, or by the
+  seq_clk reset. Without an edge the macro holds its read data, as it does
+  with ``ce_in`` low.
+
+No gate adds a pipeline stage, and the receive latency stays 6 pclk cycles.
+At the changed RTL the bench's 18 runs pass, with 99.37% of lines and 98.60%
+of branches covered, and the mutant draws give 30 of
+30 and 20 of 20 (default), 28 of 30 and 20 of 20 (seed 1) and 30 of 30 and
+20 of 20 (seed 2). One survivor of seed 1 is new: lane 8's write gate with
+its clock inverted, which writes the same word half a cycle later, and no
+zero-delay simulation can tell that apart.
 
 References
 ----------
