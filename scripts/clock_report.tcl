@@ -159,3 +159,38 @@ foreach {domain clock} [dict get $clocks $mode] {
     }
   }
 }
+
+# SRAM clock gates
+# Each deskew SRAM's write clock and the results SRAM's clock pass a gate of
+# their own (rtl/snipe_deskew_lane.sv, rtl/snipe_results.sv). The gate must
+# drive that pin alone, and no other SRAM clock pin may sit behind a gate.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {[lsearch {clk wclk rclk} $pin_name] < 0} {
+      continue
+    }
+    set name [$inst getName]/$pin_name
+    set gated [expr {[string match *u_deskew_lane*/wclk $name] || $name == "u_results/u_ram/clk"}]
+    set net [$iterm getNet]
+    set driver ""
+    if {$net != "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+    }
+    set behind [expr {$driver != "" && [string match ICG* [[$driver getMaster] getName]]}]
+    if {$gated && $behind && [llength [$net getITerms]] == 2} {
+      puts "GATE $name behind [$driver getName] ok"
+    } elseif {!$gated && !$behind} {
+      puts "GATE $name free ok"
+    } else {
+      puts "GATE $name FAIL: expected [expr {$gated ? {its own gate} : {no gate}}]"
+    }
+  }
+}

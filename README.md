@@ -39,6 +39,17 @@ marker counts pass by pass, the same three ECO swaps, and a layout picture
 identical byte for byte to route-7's. Every figure in the table below comes
 from that rebuild (release-1.0) unless its row names another.
 
+**Work toward release 1.1** (power) is on the main branch: the RTL gates the
+deskew SRAMs' write clocks and the results SRAM's clock (the specification,
+sections Power and RTL freeze), and the tree stage keeps each gated SRAM
+pin on its own gate. Its first routed run, power-2 (`runs/power_2.rst`),
+drew 135.7 mW at TT on the workload run against release 1.0's 173.7 mW, with
+setup, hold and every clock target met, and failed sign-off on three items
+whose fixes are now in the flow: the outline (one row taller), 38 slew pins
+on one 106-load net, and the power record. Release 1.1 is not built yet;
+until it is, releases 1.0 and 1.0.1 below are the ones to use, each from its
+own commit.
+
 **Release 1.0.1** changes no layout. `make views` at commit 3271d33 wrote
 the hand-off views from the rebuilt release-1.0 database. Its timing models
 carry the block's derates and the output load once, and give the early
@@ -75,7 +86,7 @@ The outline that the 54% starting utilization gave is 229.50 x 114.75 um
 | Clock skew | 80 ps per domain | 44.3 ps worst | release-1.0, clock report |
 | Static IR drop | 3% per rail | VDD 2.09%, VSS 1.48% | release-1.0 |
 | Routing and DRC | no marker, no violation | none, none (258 rules, 56 of 276 windows; 212 windows over eight draws) | release-1.0, review-1 |
-| Power at TT, workload | (reported) | 173.7 mW | release-1.0 |
+| Power at TT, workload | (reported); release 1.1 at most 165 mW | 173.7 mW; 135.7 mW with the SRAM clock gates | release-1.0; power-2 (not signed off) |
 | Cells | about 85,000 placed (planned) | 89,437 with 5,784 hold buffers, 88,516 fill | release-1.0 |
 
 The SRAM views are typical-only, so their timing carries a 10% derate and
@@ -128,12 +139,24 @@ content of its inputs changes.
   rather than the 50 ps lead first planned, and microcode bank 1 is 12.7 ps
   late; the specification's clocking section now describes this, with the
   SRAM path slacks (sequencer loop +234.9 ps at SS) and the reason.
-- The `seq_clk` tree's nominal mean arrival at SS is 311.1 ps in func and
-  311.6 ps in capture, 9 ps under the window of 320 to 350 ps
-  (`signoff/pending`, row `insertion_seq_clk`). The tree stage padded the
-  root to a late derated target, one buffer short of the nominal window.
-  The tree is re-tuned in the next release that changes the layout, and a
-  release run's clock report allows no such row.
+- In releases 1.0 and 1.0.1 the `seq_clk` tree's nominal mean arrival at
+  SS is 311.1 ps in func and 311.6 ps in capture, 9 ps under the window of
+  320 to 350 ps; commit 3271d33 lists it in `signoff/pending`. The tree
+  stage on the main branch aims at a nominal 335 ps, and power-2 gave
+  324.4, 349.5 and 322.6 ps for `seq_clk`, `pclk` and `cfg_clk`, so the row
+  is gone here. `pclk` sat 0.5 ps inside the window; its estimate offset is
+  corrected for the next run.
+- Release 1.1 is open: the fixes for power-2's outline and slew misses have
+  not yet been through a routed run, `runs/signoff.csv` still records
+  release 1.0's power, and register banks are not gated (the lane
+  histories would save about 2.7 mW, `runs/power_1.rst`).
+- OpenSTA passes no clock through a gate whose SE is held at 1, so the
+  flow's own shift-mode timing does not see the gated SRAM clock pins; the
+  sign-off command times them (power-2: slack passed in every mode and
+  corner), and the clock report holds SE at 0 to measure them.
+- Seed 1's mutant 7 survives on the gated RTL: a write gate with its clock
+  inverted writes the same word half a cycle later, which no zero-delay
+  simulation sees. The bench is locked.
 - The timing models agree with flat timing only at the loads and slews of
   the hand-off SDC and near them. Away from the hand-off loads they were
   checked once, on a tree-stage database, within 1 ps up to 40 fF. Their
