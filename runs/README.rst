@@ -189,3 +189,23 @@ FF, and area is standard-cell area over the core. Times are in ps.
      - none; DRC clean
      - 12,633 um2 of cells
      - `release_1_0_1.rst`
+   * - power-1
+     - 9c13183 (layout), 894c79e (scripts)
+     - release-1.0's power by group, unit and register bank, and each bank's load-enable activity in the workload run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `power_1.rst`
+   * - power-2
+     - 063bd70
+     - every stage with the SRAM clock gates, then ``make signoff`` (SIGNOFF FAIL: outline one row taller, 38 slew pins, power record; 135.7 mW)
+     - +15.0 (sign-off, func SS)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - none; DRC clean
+     - 12,691 um2 of cells
+     - `power_2.rst`
