@@ -38,7 +38,7 @@ STAMP_global := $(STAMP_scan)-$(call hash,flow/global_place.tcl flow/check_const
 STAMP_place := $(STAMP_global)-$(call hash,flow/place.tcl flow/report_place.tcl flow/image.py)
 STAMP_cts := $(STAMP_place)-$(call hash,flow/cts.tcl flow/clock_lib.tcl flow/hold_shift.tcl flow/shift_lib.tcl)
 STAMP_grt := $(STAMP_cts)-$(call hash,flow/global_route.tcl flow/global_route_shift.tcl)
-STAMP_route := $(STAMP_grt)-$(call hash,flow/route.tcl)-$(ROUTE_CORES)
+STAMP_route := $(STAMP_grt)-$(call hash,flow/route.tcl flow/route_lib.tcl)-$(ROUTE_CORES)
 STAMP_eco := $(STAMP_route)-$(call hash,flow/eco.tcl flow/eco_apply.tcl flow/extract.tcl)
 STAMP_final := $(STAMP_eco)-$(call hash,flow/final.tcl flow/layout_image.py)
 
