@@ -227,9 +227,11 @@ ir-estimate: $(BUILD)/5_place.odb
 OWN_SCRIPTS := reset_xcheck clock_pulses clock_report
 OWN_CHECKS := $(OWN_SCRIPTS:%=script-%) floorplan-placed floorplan-routed scan-shift slvt-share
 # `make release` is the same chain with the release bars (`signoff run
-# --release`): nothing may be open.
+# --release`): nothing may be open. The release's run is also the run of
+# record (`--record`): it writes its figures to runs/signoff.csv, which is
+# committed after it, and the record check has nothing to judge in it.
 signoff release: $(BUILD)/final.gds
-	$(MAKE) --no-print-directory signoff-run $(if $(filter release,$@),SIGNOFF_FLAGS=--release); status=$$?; \
+	$(MAKE) --no-print-directory signoff-run $(if $(filter release,$@),SIGNOFF_FLAGS="--release --record"); status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks $(if $(filter release,$@),CLOCK_RELEASE=1) || status=1; exit $$status
 
 SIGNOFF_FLAGS :=
