@@ -45,7 +45,12 @@ global_route -start_incremental
 # 80 loads, 21 of them there, are split, so no net leans that far on the
 # estimate.
 set_max_fanout 80 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
+# The slew margin covers the estimate's error on long, heavily loaded nets. On
+# power-3 a 48-load repair buffer net across lanes 6 and 7 read 284 ps here
+# after a repair with a margin of 10%, and 350 ps extracted at FF (sign-off:
+# 22 pins over 320). With 25% a pin may read 240 ps here, and that net's
+# ratio of 1.23 gives 296 ps.
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 40
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement

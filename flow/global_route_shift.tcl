@@ -8,6 +8,7 @@
 source flow/settings.tcl
 source flow/timing.tcl
 source flow/shift_lib.tcl
+source flow/clock_lib.tcl
 
 set build $::env(BUILD_DIR)
 set ::clock_tree_built 1
@@ -46,13 +47,16 @@ repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 
 # scan_in paths, with the larger margin of the tree stage
 set other_inputs [repair_scan_in_hold]
+unset_path_exceptions -hold -from [all_registers]
+unset_path_exceptions -hold -from $other_inputs
+
+# Paths between domains, with their own margin
+repair_crossing_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/7_route_congestion_shift.rpt
 check_placement -verbose
 
 # Timing of every shift path again, without the session's exceptions
-unset_path_exceptions -hold -from [all_registers]
-unset_path_exceptions -hold -from $other_inputs
 estimate_parasitics -global_routing
 puts "Shift mode after repair"
 report_worst_slack -min
