@@ -234,6 +234,61 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf BUFx
 foreach inst $held_cells {
   $inst setPlacementStatus PLACED
 }
+
+# Far sinks
+# The builder put one register, u_condition/u_sync_aligned/stage1_q, on a
+# seq_clk leaf whose buffer stood 134.6 um away, while every other register
+# sat within 30 um of its leaf buffer (power-3; sign-off read 120 ps of clock
+# slew at that pin against 60). A register more than 40 um from its leaf
+# buffer moves to the nearest leaf buffer of its own domain.
+set far_sinks 0
+set leaf_drivers {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_* [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend leaf_drivers [list $net [$iterm getInst] [net_domain $net]]
+      }
+    }
+  }
+}
+proc sink_distance {iterm inst} {
+  lassign [[$iterm getInst] getLocation] x y
+  lassign [$inst getLocation] driver_x driver_y
+  return [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]
+}
+foreach entry $leaf_drivers {
+  lassign $entry net driver domain
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set distance [sink_distance $iterm $driver]
+    if {$distance <= 40.0} {
+      continue
+    }
+    set best ""
+    set best_distance $distance
+    foreach other $leaf_drivers {
+      lassign $other other_net other_driver other_domain
+      if {$other_domain == $domain && $other_net != $net} {
+        set other_distance [sink_distance $iterm $other_driver]
+        if {$other_distance < $best_distance} {
+          set best $other_net
+          set best_distance $other_distance
+        }
+      }
+    }
+    if {$best != ""} {
+      puts [format "Far sink %s: %.1f um from %s, now %.1f um from %s's buffer" \
+        [[$iterm getInst] getName] $distance [$driver getName] $best_distance [$best getName]]
+      $iterm disconnect
+      $iterm connect $best
+      incr far_sinks
+    }
+  }
+}
+puts "Far sinks moved: $far_sinks"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
