@@ -209,3 +209,13 @@ FF, and area is standard-cell area over the core. Times are in ps.
      - none; DRC clean
      - 12,691 um2 of cells
      - `power_2.rst`
+   * - power-3
+     - eead7c0 (to global route), b5943a9 (detailed route to GDS)
+     - power-2's fixes routed, then a partial sign-off run (FAIL: 22 slew pins on a 48-load net, one shift hold path between domains at -1.4 ps at SS, one register 134.6 um from its leaf buffer; 5,909 hold buffers)
+     - +16.3 (flow, func SS)
+     - 0
+     - -1.4 (sign-off, shift SS)
+     - 0
+     - no routing marker; DRC deck not run
+     - 16,227 um2 of cells and macros (flow)
+     - `power_3.rst`
