@@ -51,7 +51,7 @@ FORCE:
 # A stage that fails leaves no database behind
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn scan global-place place cts global-route route eco final gds views ir-estimate signoff release \
+.PHONY: all synth floorplan pdn scan global-place place cts global-route route eco final gds views ir-estimate signoff release record \
   signoff-run own-checks clock-report clock-report-demo check-floorplan check-floorplan-demo ci clean FORCE
 all: final
 
@@ -227,17 +227,22 @@ ir-estimate: $(BUILD)/5_place.odb
 OWN_SCRIPTS := reset_xcheck clock_pulses clock_report
 OWN_CHECKS := $(OWN_SCRIPTS:%=script-%) floorplan-placed floorplan-routed scan-shift slvt-share
 # `make release` is the same chain with the release bars (`signoff run
-# --release`): nothing may be open. The release's run is also the run of
-# record (`--record`): it writes its figures to runs/signoff.csv, which is
-# committed after it, and the record check has nothing to judge in it.
+# --release`): nothing may be open, and the run's figures must lie within 2%
+# of runs/signoff.csv. The command writes that record only in a run of its
+# own (`make record`, `signoff run --record`) on the layout of record, and
+# the file is committed before the release's run.
 signoff release: $(BUILD)/final.gds
-	$(MAKE) --no-print-directory signoff-run $(if $(filter release,$@),SIGNOFF_FLAGS="--release --record"); status=$$?; \
+	$(MAKE) --no-print-directory signoff-run $(if $(filter release,$@),SIGNOFF_FLAGS=--release); status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks $(if $(filter release,$@),CLOCK_RELEASE=1) || status=1; exit $$status
 
 SIGNOFF_FLAGS :=
 CLOCK_RELEASE := 0
 signoff-run:
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS)
+
+# The run of record: writes this layout's figures to runs/signoff.csv
+record: $(BUILD)/final.gds
+	$(SIGNOFF) -j 8 --record --out build/signoff_record
 
 own-checks: $(OWN_CHECKS:%=check-%)
 
