@@ -10,11 +10,12 @@ west edge, where the clocks, resets and test ports also enter. The die is
 and registers are defined in the interface specification, and the design is
 described in the specification and floorplan document.
 
-These notes describe release 1.0.1: the layout of release 1.0 (commit
-9c13183, run release-1.0, the layout of route-7 shape for shape) with the
-hand-off views written at commit 3271d33 (run release-1.0.1). Releases are
-named by commit. Figures below name route-7 where they were first measured
-there; the power is release-1.0's, whose workload run is longer.
+These notes describe release 1.1, commit 1aee41e (run release-1.1): the
+layout with the SRAM clock gates, built from an empty folder by ``make
+release`` at commit 3e7f986, whose stages 1aee41e leaves unchanged, and its
+hand-off views. Releases are named by commit, and releases 1.0 (9c13183)
+and 1.0.1 (3271d33) stay buildable from their own commits. Figures below
+name route-7 or release-1.0 where they were measured there and not again.
 
 Hand-off views
 --------------
@@ -121,9 +122,9 @@ the nominal mean arrival (SS delays without the OCV derates) between 320 and
 350 ps in the functional and capture modes, with at most 80 ps of skew in
 each domain, and the top balances its other blocks to the same 350 ps on
 nominal delays. Arrivals count from the ideal edge at the SDC's driving cell
-on the clock port. The clock report of the release-1.0 rebuild
+on the clock port. The clock report of release 1.1
 (``scripts/clock_report`` on the final database, with extracted parasitics,
-commit 3a73e8c) measured at SS:
+run by ``make release`` at commit 3e7f986) measured at SS:
 
 .. list-table::
    :header-rows: 1
@@ -142,73 +143,72 @@ commit 3a73e8c) measured at SS:
    * - ``func``
      - ``seq_clk``
      - ``seq_clk``
-     - 311.1
-     - 288.1
-     - 328.8
-     - 326.6
-     - 304.4
-     - 42.8
+     - 329.5
+     - 308.0
+     - 346.9
+     - 346.0
+     - 322.6
+     - 40.9
      - 1,009
    * - ``func``
      - ``pclk``
      - ``pclk``
+     - 329.3
+     - 308.1
+     - 359.9
+     - 345.7
      - 320.9
-     - 304.6
-     - 346.7
-     - 336.9
-     - 312.9
-     - 44.3
+     - 54.4
      - 12,556
    * - ``func``
      - ``cfg_clk``
      - ``cfg_clk``
-     - 328.2
-     - 321.4
-     - 333.8
-     - 344.6
-     - 322.5
-     - 13.1
+     - 325.5
+     - 317.5
+     - 331.1
+     - 341.8
+     - 319.8
+     - 14.2
      - 193
    * - ``capture``
      - ``seq_clk``
      - ``seq_clk``
-     - 311.6
-     - 288.7
-     - 329.4
-     - 327.2
-     - 304.7
-     - 42.7
+     - 328.9
+     - 307.5
+     - 346.4
+     - 345.4
+     - 321.9
+     - 40.9
      - 1,009
    * - ``capture``
      - ``pclk``
      - ``pclk``
-     - 320.4
-     - 304.1
-     - 346.3
-     - 336.4
-     - 312.2
-     - 44.3
+     - 324.2
+     - 303.0
+     - 354.8
+     - 340.4
+     - 315.5
+     - 54.5
      - 12,556
    * - ``capture``
      - ``cfg_clk``
      - ``scan_clk``
-     - 324.0
+     - 323.1
+     - 315.1
+     - 328.7
+     - 339.3
      - 317.2
-     - 329.6
-     - 340.2
-     - 318.1
-     - 13.1
+     - 14.2
      - 193
 
 The late mean is what setup sees, with the 5% late derate, and skew is read
 on the late arrivals. The midpoint lies halfway between the early and late
 derated means. The sign-off command's clock arrival takes that midpoint over
 every register of a clock, the controllers' own flops at the root included,
-and gave 302.3, 312.7 and 322.5 ps for ``seq_clk``, ``pclk`` and ``cfg_clk``
-in func on the same database.
-The ``seq_clk`` nominal mean is 9 ps under the window. It is listed as open
-in ``signoff/pending``, and the tree is re-tuned in the next release that
-changes the layout.
+and gave 320.4, 320.7 and 319.7 ps for ``seq_clk``, ``pclk`` and ``cfg_clk``
+in func on the same layout (release-1.1's record run). In releases 1.0 and
+1.0.1 the ``seq_clk`` nominal mean was 311.1 ps in func, 9 ps under the
+window; release 1.1 is inside it in every domain.
 
 Skew is the maximum less the minimum arrival over the domain's registers.
 The SRAM clock pins are left out of it. The 320 to 350 ps window does not
@@ -480,11 +480,15 @@ The SRAMs are the ASAP7 platform's abstract models (``fakeregfile_32x46``,
 Power
 -----
 
-The block draws 173.7 mW at TT on the workload run (``test=workload``,
-``func`` mode) in release-1.0, of which 135.0 mW is in the 19 SRAMs. Each SRAM's power is
-its Liberty power plus the figure that the specification gives for the
-analysis, which is 2 mW for each deskew SRAM, 3 mW for each microcode SRAM
-and 1.5 mW for the results SRAM.
+The block draws 135.9 mW at TT on the workload run (``test=workload``,
+``func`` mode) in release-1.1, of which 97.1 mW is in the 19 SRAMs (release
+1.0: 173.7 and 135.0 mW). Each SRAM's power is its Liberty power plus the
+figure that the specification gives for the analysis, which is 2 mW for
+each deskew SRAM, 3 mW for each microcode SRAM and 1.5 mW for the results
+SRAM. Release 1.1 gates the clocks of the deskew SRAMs' write ports and of
+the results SRAM inside the block (``runs/release_1_1.rst``). The top
+supplies the clocks as before, and no gate needs an enable from outside.
+In shift mode every gate is held open by ``scan_en``.
 
 The sign-off ``ir`` check solves the static drop on each rail at that power,
 at the 0.7 V typical supply, with the rail fed as an ideal source over the
@@ -499,17 +503,17 @@ whole length of each of its M7 straps:
      - Limit
      - Worst point
    * - VDD
-     - 2.09% (14.6 mV)
+     - 1.48% (10.4 mV)
      - 3%
      - Deskew SRAM of lane 15, at (224.28, 94.94) um
    * - VSS
-     - 1.48% (10.3 mV)
+     - 1.09% (7.6 mV)
      - 3%
-     - Deskew SRAM of lane 2, at (75.02, 94.18) um
+     - Clock buffer ``clkbuf_4_13_0_pclk_clock``, at (151.90, 86.94) um
 
 The drops of the block and of the top's grid down to the M7 straps add. The
-top's own grid therefore gets the chip's limit less 2.09% on VDD and less
-1.48% on VSS. If the top plans against the block's 3% limit instead of the
+top's own grid therefore gets the chip's limit less 1.48% on VDD and less
+1.09% on VSS. If the top plans against the block's 3% limit instead of the
 measured drop, it gets the chip's limit less 3% on each rail. Because the
 analysis feeds every strap along its full length, the top must connect every
 strap, with vias spread along it. A strap reached at one end only would give
@@ -520,7 +524,7 @@ Timing models
 
 The Liberty models describe the block at its ports only. Their arcs
 count from the clock pins, so they carry the block's own insertion delay
-(nominal means of 311 to 328 ps at SS, late derated 327 to 345 ps), and the top adds no latency for the block's
+(nominal means of 323 to 330 ps at SS, late derated 339 to 346 ps), and the top adds no latency for the block's
 tree in timing. In its clock tree, the top treats each clock pin of the block
 as a sink as deep as the mean arrival in the clock table. The models also
 give a minimum and maximum clock tree path for each clock pin. For
@@ -601,9 +605,10 @@ fails the check (a setup or hold arc below the flat figure, a late
 clock-to-output below the flat late arrival, an early one above the flat
 early arrival), and so does any port or arc that it cannot pair.
 
-On a rebuild of release 1.0 (commit 9c13183) from an empty build folder,
-every arc of the twelve models agreed with the flat timing within 0.001 ps,
-on both sides, in every mode and corner. No arc is pessimistic by more than
+On release 1.1 (views written at commit 3e7f986, ``make compare-models``),
+every arc of the twelve models agreed with the flat timing within 0.05 ps
+(the report's resolution of 0.1 ps), on both sides, in every mode and
+corner, as on the rebuild of release 1.0 (within 0.001 ps). No arc is pessimistic by more than
 10 ps. The clock tree arcs equal the earliest and latest flat arrivals at the
 block's register clock pins. The arcs compared for each mode and corner, each in both models:
 
@@ -642,7 +647,8 @@ block's register clock pins. The arcs compared for each mode and corner, each in
      - 96
      - 0.0 and 0.0
 
-Each flat session took about 1.6 minutes, and ``make views`` about six.
+Each flat session took about 1.6 minutes on release 1.0. On release 1.1,
+``make views`` took 9.5 minutes and ``make compare-models`` 6.4.
 
 ``scan_en`` and ``test_mode`` have no arc, since each mode holds them
 constant, and ``VDD`` and ``VSS`` appear as plain input pins. The block

@@ -968,6 +968,16 @@ each gated bank needs a subtree balanced against its ungated siblings, so
 release 1.1 leaves them ungated. The target is at most 165 mW at TT on the
 workload run, with every other target of release 1.0 kept.
 
+Release 1.1 (commit 1aee41e, ``runs/release_1_1.rst``) draws 135.9 mW at TT
+on the same workload run. The deskew SRAMs fall from 88.2 to 52.7 mW and
+the results SRAM from 2.4 to 0.1 mW; every other group moves by less than
+0.2 mW, and the fixed 39.5 mW stays. Of the 96.4 mW over the instances,
+52.7 mW is the deskew SRAMs (their read ports and enabled write edges),
+18.4 mW the registers, 14.3 mW the clock tree, 5.7 mW other logic and
+4.8 mW the microcode SRAMs. What is left to gain is mostly in the
+registers' clock pins and the tree, which only register-bank gates would
+reach, and in the deskew read ports.
+
 RTL freeze
 ----------
 
@@ -977,7 +987,7 @@ that commit ``signoff run --only lock,design,bench,coverage,mutants`` passes:
 the bench's 18 runs, 99.19% of lines and 98.40% of branches covered, and 30
 of 30 mutants and 20 of 20 in control logic caught. The rtl check passes on
 the synthesized netlist and on the final ones of route-3, route-4, route-5,
-route-6, route-7 and release-1.0. A later change to the RTL needs a reason from a report, a
+route-6, route-7, release-1.0 and (with the gated RTL) release-1.1. A later change to the RTL needs a reason from a report, a
 review or a failing test, given in its commit message and run record, and the
 outline of 229.50 x 114.75 um (die) that the 54% starting utilization gave
 stays as it is.

@@ -219,3 +219,13 @@ FF, and area is standard-cell area over the core. Times are in ps.
      - no routing marker; DRC deck not run
      - 16,227 um2 of cells and macros (flow)
      - `power_3.rst`
+   * - release-1.1
+     - 3e7f986 (every stage from an empty build folder), 1aee41e (record and release sign-off)
+     - ``make release`` at 3e7f986, ``signoff run --record`` on its layout, then ``make release`` at 1aee41e in the same folder (SIGNOFF PASS under the release bars; 135.9 mW; 5,991 hold buffers, open), views and their checks
+     - +16.6 (sign-off, func SS)
+     - 0
+     - +8.3 (sign-off, FF)
+     - 0
+     - none; DRC clean
+     - 12,741 um2 of cells
+     - `release_1_1.rst`

@@ -11,17 +11,17 @@ speed-change and margining tables from two microcode SRAMs, and a register
 port on `cfg_clk` loads the microcode and reads results. The block is taken
 from SystemVerilog to an ASAP7 layout (SS, 0.63 V, 100 C).
 
-![Floorplan of the final database: cells colored by unit, the SRAMs and the top's M7 bands](runs/release_1_floorplan.png)
+![Floorplan of the final database: cells colored by unit, the SRAMs and the top's M7 bands](runs/release_1_1_floorplan.png)
 
-The floorplan of release 1.0's final database, drawn by `make floorplan-image`
-in the release-1.0 run (route-7's database gives the same file). Light and dark blue are the even and odd lane
+The floorplan of release 1.1's final database, drawn by `make floorplan-image`
+in the release-1.1 folder. Light and dark blue are the even and odd lane
 slices, purple the deskew logic, green the rest of the `pclk` core, orange
 the sequencer, dark orange the condition unit, yellow the results unit, red
-the register port and magenta the clock controllers. Grey marks the 9,815
+the register port and magenta the clock controllers. Grey marks the 9,950
 buffers that repair, the clock tree and hold fixing added. The 19 SRAMs are
 dark grey, and the 24 hatched stripes are the M7 bands that the top level
-keeps. Routing, fill and taps are not drawn; `runs/route_7.png` shows the
-routed layout, which release 1.0 repeats shape for shape.
+keeps. Routing, fill and taps are not drawn; `runs/release_1_1.png` shows the
+routed layout. Release 1.0's floorplan is `runs/release_1_floorplan.png`.
 
 Releases are named by commit; the repository keeps no tags.
 
@@ -29,36 +29,31 @@ Releases are named by commit; the repository keeps no tags.
 |---|---|---|---|
 | 1.0 | 9c13183 | Layout and views; build inputs as at d6e3972 | `runs/release_1.rst`, rebuilt in `runs/release_1_0_1.rst` |
 | 1.0.1 | 3271d33 | Release 1.0's layout; new timing models and clock report | `runs/release_1_0_1.rst` |
+| 1.1 | 1aee41e | Power release: SRAM clock gates, new layout and views | `runs/release_1_1.rst` |
 
-**Release 1.0 is signed off.** A rebuild of commit 9c13183 from an empty
-build folder by `make release`, at that one commit from the first stage to
-the last (`runs/release_1_0_1.rst`), ended in **`SIGNOFF PASS`** under the
-release bars (29 passed, five not applicable, nothing open) with every own
-check passing, and repeated release 1.0's layout: the same detailed-routing
-marker counts pass by pass, the same three ECO swaps, and a layout picture
-identical byte for byte to route-7's. Every figure in the table below comes
-from that rebuild (release-1.0) unless its row names another.
+**Release 1.1 is signed off** and is the one to use. It is commit 1aee41e,
+and its record is `runs/release_1_1.rst`.
 
-**Work toward release 1.1** (power) is on the main branch: the RTL gates the
-deskew SRAMs' write clocks and the results SRAM's clock (the specification,
-sections Power and RTL freeze), and the tree stage keeps each gated SRAM
-pin on its own gate. Its first routed run, power-2 (`runs/power_2.rst`),
-drew 135.7 mW at TT on the workload run against release 1.0's 173.7 mW, with
-setup, hold and every clock target met, and failed sign-off on three items
-whose fixes are now in the flow: the outline (one row taller), 38 slew pins
-on one 106-load net, and the power record. Release 1.1 is not built yet;
-until it is, releases 1.0 and 1.0.1 below are the ones to use, each from its
-own commit.
+- It gates the clocks of the 16 deskew SRAM write ports and of the results
+  SRAM in the RTL (the specification, sections Power and RTL freeze).
+- Power at TT on the workload run is 135.9 mW, against release 1.0's
+  173.7 mW and the target of at most 165 mW.
+- `make release` built every stage from an empty build folder at commit
+  3e7f986. A run of its own (`signoff run --record`, now `make record`)
+  then wrote the record, `runs/signoff.csv`.
+- Commit 1aee41e adds that record, the Makefile's fix and run records to
+  3e7f986, and changes no file that a stage reads. `make release` at 1aee41e, in the
+  same folder, ended in **`SIGNOFF PASS`** under the release bars, and
+  every own check passed.
+- Every release-1.0 target is kept but one: 5,991 hold buffers, against
+  release 1.0's 5,784 (see Open items).
+- The figures in the table below are release 1.1's unless a row names
+  another run.
 
-**Release 1.0.1** changes no layout. `make views` at commit 3271d33 wrote
-the hand-off views from the rebuilt release-1.0 database. Its timing models
-carry the block's derates and the output load once, and give the early
-clock-to-output for hold in models of their own. The views' own checks pass
-(`runs/release_1_0_1.rst`): every arc of the twelve models within 0.001 ps
-of flat timing, the stand-alone SDC against the flow's timing, and the
-abstract against the interface specification. The insertion window is now
-held on the nominal arrival, and `seq_clk` misses it by 9 ps, which
-`signoff/pending` lists (see Open items).
+Releases 1.0 (commit 9c13183) and 1.0.1 (commit 3271d33, its views) stay
+buildable from their own commits. A rebuild of 9c13183 from an empty
+folder repeated release 1.0's layout and passed sign-off under the release
+bars (`runs/release_1_0_1.rst`).
 
 The RTL is frozen at commit f7385d2 (`doc/plan.rst`, section RTL freeze); a
 later RTL change needs a reason from a report, a review or a failing test.
@@ -69,25 +64,27 @@ The outline that the 54% starting utilization gave is 229.50 x 114.75 um
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| seq_clk and pclk setup at SS, 5% OCV | 1.176 and 1.0 ns periods | +18.1 ps, routed and extracted | release-1.0 |
-| Hold at SS, TT and FF, three modes | no violation | +7.4 ps (shift, FF) | release-1.0 |
-| Receive throughput | at least 512 bits per cycle | 512 | release-1.0, bench `test=workload` |
-| PIPE to DLL latency | at most 7 pclk cycles | 6 | release-1.0, bench `test=workload` |
-| Coverage, all bench runs | 90% of lines and branches | 99.37% lines, 98.60% branches | release-1.0 |
-| Mutants, default draw | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | release-1.0 |
-| Mutants, seeds 1 and 2 | the same bars | 29 of 30 and 20 of 20; 30 of 30 and 20 of 20 (seed 1 was 24 of 30 before the checks of review-1) | review-1 |
-| Outline | at most 26,336 um2, width twice height | 229.50 x 114.75 um, 26,335.1 um2 | release-1.0 |
-| Starting utilization | 54% | 54.12% | release-1.0, floorplan check |
-| Scan chains | at most 600 flops, one domain each | 48 chains, longest 292; all shift | release-1.0, own checks |
-| M7 tracks kept for the top | one third | 33.5% (1,200 of 3,586) | release-1.0, floorplan check |
-| SLVT share | at most 32% of cells | 1.1% | release-1.0, own checks |
-| Insertion delay at SS, func | 320 to 350 ps nominal mean | seq_clk 311.1 (open), pclk 320.9, cfg_clk 328.2; late derated 326.6, 336.9, 344.6 | release-1.0, clock report at 3a73e8c |
-| Insertion delay at SS, capture | 320 to 350 ps nominal mean | seq_clk 311.6 (open), pclk 320.4, cfg_clk 324.0; late derated 327.2, 336.4, 340.2 | release-1.0, clock report at 3a73e8c |
-| Clock skew | 80 ps per domain | 44.3 ps worst | release-1.0, clock report |
-| Static IR drop | 3% per rail | VDD 2.09%, VSS 1.48% | release-1.0 |
-| Routing and DRC | no marker, no violation | none, none (258 rules, 56 of 276 windows; 212 windows over eight draws) | release-1.0, review-1 |
-| Power at TT, workload | (reported); release 1.1 at most 165 mW | 173.7 mW; 135.7 mW with the SRAM clock gates | release-1.0; power-2 (not signed off) |
-| Cells | about 85,000 placed (planned) | 89,437 with 5,784 hold buffers, 88,516 fill | release-1.0 |
+| seq_clk and pclk setup at SS, 5% OCV | 1.176 and 1.0 ns periods | +16.6 ps, routed and extracted | release-1.1 |
+| Hold at SS, TT and FF, three modes | no violation | +8.3 ps (FF) | release-1.1 |
+| Receive throughput | at least 512 bits per cycle | 512 | release-1.1, bench `test=workload` |
+| PIPE to DLL latency | at most 7 pclk cycles | 6 | release-1.1, bench `test=workload` |
+| Coverage, all bench runs | 90% of lines and branches | 99.37% lines, 98.60% branches | release-1.1 |
+| Mutants, default draw | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | release-1.1 |
+| Mutants, seeds 1 and 2 | the same bars | 28 of 30 and 20 of 20; 30 of 30 and 20 of 20 | release-1.1 (`--only mutants --seed`) |
+| Outline | at most 26,336 um2, width twice height | 229.50 x 114.75 um, 26,335.1 um2 | release-1.1 |
+| Starting utilization | 54% | 54.37% | release-1.1, floorplan check |
+| Scan chains | at most 600 flops, one domain each | 48 chains, longest 292; all shift | release-1.1, own checks |
+| M7 tracks kept for the top | one third | 33.5% (1,200 of 3,586) | release-1.1, floorplan check |
+| SLVT share | at most 32% of cells | 1.3% | release-1.1, own checks |
+| Insertion delay at SS, func | 320 to 350 ps nominal mean | seq_clk 329.5, pclk 329.3, cfg_clk 325.5; late derated 346.0, 345.7, 341.8 | release-1.1, clock report |
+| Insertion delay at SS, capture | 320 to 350 ps nominal mean | seq_clk 328.9, pclk 324.2, cfg_clk 323.1; late derated 345.4, 340.4, 339.3 | release-1.1, clock report |
+| Clock skew | 80 ps per domain | 54.5 ps worst (pclk, capture SS) | release-1.1, clock report |
+| Gated SRAM clock pins | each behind its own gate | 17 of 17 | release-1.1, clock report |
+| Static IR drop | 3% per rail | VDD 1.48%, VSS 1.09% | release-1.1 |
+| Routing and DRC | no marker, no violation | none, none (default draw) | release-1.1 |
+| Power at TT, workload | release 1.1: at most 165 mW | 135.9 mW (release 1.0: 173.7 mW) | release-1.1 |
+| Hold buffers | release 1.1: at most release 1.0's 5,784 | 5,991 (open) | release-1.1 |
+| Cells | about 85,000 placed (planned) | 90,504 with 5,991 hold buffers | release-1.1 |
 
 The SRAM views are typical-only, so their timing carries a 10% derate and
 rests on an abstract model. The DRC deck samples windows of the die (review-1
@@ -108,7 +105,8 @@ the machine's `signoff` command, which is the project's sign-off.
 | `make ir-estimate` | A static IR estimate of the placed database, for comparing grids before routing |
 | `make clock-report` | Insertion delay (nominal, late and early) and skew per domain, mode and corner on the tree stage's database (`scripts/clock_report` takes any database) |
 | `make signoff` | Every stage to GDS, then `signoff run` and the project's own checks |
-| `make release` | The same chain with `signoff run --release`, the release bars, with nothing open |
+| `make release` | The same chain with `signoff run --release`, the release bars, with nothing open and the figures within 2% of `runs/signoff.csv` |
+| `make record` | `signoff run --record` on the final layout, in a run of its own: writes `runs/signoff.csv`, which is committed before the release's run |
 | `make check-handoff-sdc`, `make compare-models`, `make check-abstract` | Checks of the hand-off views in `build/views/`: the stand-alone SDC read with the hand-off netlist and SPEF against the flow's timing (within 1 ps), the timing models arc by arc against the flat timing (none more than 1 ps optimistic), and the LEF against the interface specification and floorplan |
 | `make floorplan-image` | The floorplan picture above, from the final database |
 | `make check-floorplan-demo`, `make clock-report-demo`, `make own-checks-demo`, `make check-handoff-sdc-demo`, `make compare-models-demo`, `make check-abstract-demo`, `make floorplan-image-demo` | Each of the project's checks run once on a broken input (`tests/cases/`); each target passes only if the check fails there |
@@ -135,36 +133,46 @@ content of its inputs changes.
 
 - The block handles 128b/130b framing only and cannot train a link from
   2.5 or 5 GT/s (the specification, section Scope).
+- Release 1.1 has 5,991 hold buffers. The plan for release 1.1 allows at
+  most release 1.0's 5,784, so this is 207 over, and it stays open.
+  - Most of the buffers feed scan `SI` pins.
+  - The tree stage adds 4,438 of them (4,338 in release 1.0).
+  - Global route's repair of shift paths between domains adds 73. That
+    repair mended a -1.4 ps miss (`runs/power_3.rst`).
+  - No stage aims at this count yet.
+- Release 1.1's stages ran at commit 3e7f986, and its sign-off at 1aee41e,
+  in the same folder. The second commit adds only the record and the
+  Makefile's release and record targets. A rebuild from an empty folder at
+  1aee41e alone has not been run (`runs/release_1_1.rst`).
+- Register banks are not gated. The lane histories would save about
+  2.7 mW (`runs/power_1.rst`).
 - The SRAM clock pins are level with their registers or up to 28.7 ps ahead
   rather than the 50 ps lead first planned, and microcode bank 1 is 12.7 ps
   late; the specification's clocking section now describes this, with the
-  SRAM path slacks (sequencer loop +234.9 ps at SS) and the reason.
+  SRAM path slacks (sequencer loop +234.9 ps at SS) and the reason. These
+  figures are route-7's.
 - In releases 1.0 and 1.0.1 the `seq_clk` tree's nominal mean arrival at
   SS is 311.1 ps in func and 311.6 ps in capture, 9 ps under the window of
-  320 to 350 ps; commit 3271d33 lists it in `signoff/pending`. The tree
-  stage on the main branch aims at a nominal 335 ps, and power-2 gave
-  324.4, 349.5 and 322.6 ps for `seq_clk`, `pclk` and `cfg_clk`, so the row
-  is gone here. `pclk` sat 0.5 ps inside the window; its estimate offset is
-  corrected for the next run.
-- Release 1.1 is open: the fixes for power-2's outline and slew misses have
-  not yet been through a routed run, `runs/signoff.csv` still records
-  release 1.0's power, and register banks are not gated (the lane
-  histories would save about 2.7 mW, `runs/power_1.rst`).
+  320 to 350 ps; commit 3271d33 lists it in `signoff/pending`. Release 1.1
+  is inside the window in every domain (329.5, 329.3 and 325.5 ps in func).
 - OpenSTA passes no clock through a gate whose SE is held at 1, so the
   flow's own shift-mode timing does not see the gated SRAM clock pins; the
-  sign-off command times them (power-2: slack passed in every mode and
+  sign-off command times them (release 1.1: slack passed in every mode and
   corner), and the clock report holds SE at 0 to measure them.
-- Seed 1's mutant 7 survives on the gated RTL: a write gate with its clock
-  inverted writes the same word half a cycle later, which no zero-delay
-  simulation sees. The bench is locked.
+- Seed 1's mutants 7 and 13 survive on the gated RTL. Mutant 7 is a write
+  gate with its clock inverted: it writes the same word half a cycle later,
+  which no zero-delay simulation sees. Mutant 13 is `read_q` stuck at 1 in
+  the microcode unit. The bench is locked.
 - The timing models agree with flat timing only at the loads and slews of
   the hand-off SDC and near them. Away from the hand-off loads they were
   checked once, on a tree-stage database, within 1 ps up to 40 fF. Their
   output slew tables are the writer's late ones in the early models too.
-- DRC runs on sampled windows: eight draws covered 212 of the 276 windows,
-  and 64 were never drawn, 34 of them over SRAMs (review-1).
-- Mutant 12 of seed 1 (microcode bank 1 read enable stuck on) survives. We
-  found it equivalent by reasoning; the command's proof did not finish.
+- DRC runs on sampled windows. On release 1.0's layout, eight draws covered
+  212 of the 276 windows, and 64 were never drawn, 34 of them over SRAMs
+  (review-1). Release 1.1's layout ran the default draw only.
+- On release 1.0's RTL, mutant 12 of seed 1 (microcode bank 1 read enable
+  stuck on) survived. It was judged equivalent by reasoning, and the
+  command's proof did not finish.
 - The ECO stage works by threshold swaps only (setup, and slow edges).
   Hold misses on the routed layout would need new cells and wires.
 - CI (`.ci/run` from a clean clone with an empty HOME) took 20.7 minutes at
