@@ -314,6 +314,10 @@ Open
     tree and global-route stages are the levers. It stays open.
 - A rebuild from an empty build folder at 1aee41e alone, to meet the
   one-commit rule to the letter, has not run.
+- No power report was run at placement or at the tree stage on power-3
+  or on this build, although the plan asks for one before routing. The
+  saving was taken from power-1's activity analysis, and the power figure
+  is the sign-off run's on the routed layout.
 - Register banks stay ungated. The lane histories would save about 2.7 mW
   (``power_1.rst``).
 - Seed-1 mutants 7 and 13 survive, as above.

@@ -175,8 +175,9 @@ content of its inputs changes.
   command's proof did not finish.
 - The ECO stage works by threshold swaps only (setup, and slow edges).
   Hold misses on the routed layout would need new cells and wires.
-- CI (`.ci/run` from a clean clone with an empty HOME) took 20.7 minutes at
-  commit 6af7781, with the checks of the release views beside it, and
-  30 minutes at be56abd beside detailed routing, against the 20-minute aim.
-  The flow through global placement takes most of it; the sign-off RTL
-  groups that run beside it end within about seven minutes.
+- CI (`.ci/run` from a clean clone with an empty HOME) took 13.4 minutes
+  at commit 17224f6, beside a release build's global and detailed routing,
+  against the 20-minute aim (20.7 minutes at 6af7781 beside the checks of
+  the release views, 30 at be56abd beside detailed routing). The flow
+  through global placement takes most of it; the sign-off RTL groups that
+  run beside it end within about seven minutes.
