@@ -35,10 +35,22 @@ How it was built
    ``check-handoff-sdc`` and its demo read the sign-off report, so they ran
    again after step 4.
 
-The plan for release 1.1 asks for one commit from the first stage to the last. Here the
-stages ran at 3e7f986 and the release's sign-off at 1aee41e, with every
-stage input unchanged between the two. A rebuild from an empty folder at
-1aee41e alone has not been run (see Open).
+The plan for release 1.1 asks for one commit from the first stage to the
+last. Here the stages ran at 3e7f986 and the release's sign-off at
+1aee41e, with every stage input unchanged between the two.
+
+So ``make release`` ran again at 1aee41e alone, in a second empty build
+folder. Its stages gave the same layout:
+
+- the same logs, line for line, from synthesis to global route, apart from
+  times;
+- the same detailed-routing marker counts, pass by pass;
+- the same 19 ECO swaps;
+- the same GDS digest (909f790d...8ff5);
+- a layout picture identical byte for byte.
+
+Its ``signoff run --release`` was still running when this record was
+written (see Open).
 
 Verdict
 -------
@@ -312,8 +324,9 @@ Open
   - The repair of paths between domains in shift (353b8ea) added 73.
   - Nothing in the flow aims at this count yet; the hold margins of the
     tree and global-route stages are the levers. It stays open.
-- A rebuild from an empty build folder at 1aee41e alone, to meet the
-  one-commit rule to the letter, has not run.
+- The rebuild from an empty build folder at 1aee41e alone repeated the
+  layout, as above. Its own ``signoff run --release`` and own checks had
+  not finished when this record was written.
 - No power report was run at placement or at the tree stage on power-3
   or on this build, although the plan asks for one before routing. The
   saving was taken from power-1's activity analysis, and the power figure

@@ -141,9 +141,11 @@ content of its inputs changes.
     repair mended a -1.4 ps miss (`runs/power_3.rst`).
   - No stage aims at this count yet.
 - Release 1.1's stages ran at commit 3e7f986, and its sign-off at 1aee41e,
-  in the same folder. The second commit adds only the record and the
-  Makefile's release and record targets. A rebuild from an empty folder at
-  1aee41e alone has not been run (`runs/release_1_1.rst`).
+  in the same folder. The second commit adds only the record, the
+  Makefile's release and record targets, and run records. A second
+  `make release` at 1aee41e alone, from an empty folder, gave the same
+  layout: the same GDS digest, marker counts and ECO swaps. Its sign-off
+  run had not finished when this was written (`runs/release_1_1.rst`).
 - Register banks are not gated. The lane histories would save about
   2.7 mW (`runs/power_1.rst`).
 - The SRAM clock pins are level with their registers or up to 28.7 ps ahead
