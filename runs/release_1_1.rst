@@ -49,8 +49,11 @@ folder. Its stages gave the same layout:
 - the same GDS digest (909f790d...8ff5);
 - a layout picture identical byte for byte.
 
-Its ``signoff run --release`` was still running when this record was
-written (see Open).
+Its ``signoff run --release`` then ended in ``SIGNOFF PASS snipe_ltssm: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the
+record check 17 of 17. So release 1.1 also stands built and signed off
+from commit 1aee41e alone. That build's own checks were still running when
+this record was written; they passed on the identical layout in step 4.
 
 Verdict
 -------
@@ -324,9 +327,8 @@ Open
   - The repair of paths between domains in shift (353b8ea) added 73.
   - Nothing in the flow aims at this count yet; the hold margins of the
     tree and global-route stages are the levers. It stays open.
-- The rebuild from an empty build folder at 1aee41e alone repeated the
-  layout, as above. Its own ``signoff run --release`` and own checks had
-  not finished when this record was written.
+- The own checks of the rebuild at 1aee41e alone had not finished when
+  this record was written. Its sign-off passed, as above.
 - No power report was run at placement or at the tree stage on power-3
   or on this build, although the plan asks for one before routing. The
   saving was taken from power-1's activity analysis, and the power figure
