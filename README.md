@@ -145,8 +145,8 @@ content of its inputs changes.
   Makefile's release and record targets, and run records. A second
   `make release` at 1aee41e alone, from an empty folder, gave the same
   layout: the same GDS digest, marker counts and ECO swaps. Its
-  `signoff run --release` also ended in `SIGNOFF PASS`, and its own checks
-  had not finished when this was written (`runs/release_1_1.rst`).
+  `signoff run --release` also ended in `SIGNOFF PASS`, and every own
+  check passed (`runs/release_1_1.rst`).
 - Register banks are not gated. The lane histories would save about
   2.7 mW (`runs/power_1.rst`).
 - The SRAM clock pins are level with their registers or up to 28.7 ps ahead
