@@ -841,7 +841,7 @@ identified by symbol 0 of their first word:
      - As TS1, with symbols 10 to 15 ``0x45``
    * - ``0x00``
      - EIEOS
-     - Symbols 0 to 7 ``0x00``, 8 to 15 ``0xFF``
+     - Runs of ``0x00`` and ``0xFF`` symbols, starting with ``0x00``: runs of one symbol at 8 GT/s, two at 16 GT/s and four at 32 GT/s. A lane sends the form of the present ``pipe_rate`` (3 as 2). A received EIEOS is known by its symbol 0 alone.
    * - ``0x66``
      - EIOS
      - Every symbol ``0x66``

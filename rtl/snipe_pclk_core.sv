@@ -191,6 +191,7 @@ module snipe_pclk_core #(
       .tx_gap,
       .tx_word,
       .tx_type(tx_type[4*i +: 4]),
+      .pipe_rate,
       .tx_apply,
       .cmd_opcode(held_opcode),
       .cmd_select(held_lanes[i]),

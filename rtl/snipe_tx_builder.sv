@@ -5,6 +5,7 @@ module snipe_tx_builder #(
   input  logic        gap,
   input  logic [1:0]  word,
   input  logic [3:0]  block_type,
+  input  logic [1:0]  pipe_rate,
 
   input  logic [5:0]  pre,
   input  logic [5:0]  post,
@@ -43,6 +44,7 @@ module snipe_tx_builder #(
   logic [7:0]  ts_id;
   logic [7:0]  ts_pad;
   logic [31:0] ts_word;
+  logic [31:0] eieos_word;
   logic [31:0] block_word;
 
   assign ts_id = (block_type == TS2) ? 8'h2D : 8'h1E;
@@ -57,10 +59,19 @@ module snipe_tx_builder #(
     endcase
   end
 
+  // EIEOS runs of 00h and FFh symbols: one at 8 GT/s, two at 16 GT/s, four above
+  always_comb begin
+    case (pipe_rate)
+      2'd0: eieos_word = 32'hFF00FF00;
+      2'd1: eieos_word = 32'hFFFF0000;
+      default: eieos_word = word[0] ? 32'hFFFFFFFF : 32'h00000000;
+    endcase
+  end
+
   always_comb begin
     case (block_type)
       TS1, TS2: block_word = ts_word;
-      EIEOS: block_word = word[1] ? 32'hFFFFFFFF : 32'h00000000;
+      EIEOS: block_word = eieos_word;
       EIOS: block_word = 32'h66666666;
       SDS: block_word = (word == 2'd0) ? 32'h555555E1 : 32'h55555555;
       DATA: block_word = payload_valid ? payload : 32'h00000000;
