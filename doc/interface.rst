@@ -104,7 +104,7 @@ gearbox and are ignored.
      - 48
      - in
      - 3
-     - PHY receive status. ``3'b000``, ``3'b001`` (SKP added) and ``3'b010`` (SKP removed) are normal; any other value counts as a PHY error.
+     - PHY receive status. ``3'b000``, ``3'b001`` (SKP added) and ``3'b010`` (SKP removed) are normal; any other value counts as a PHY error. A PHY error is counted once in every ``pclk`` cycle in which such a value is present, whatever ``pipe_rx_valid`` and ``pipe_rx_data_valid`` are.
    * - ``pipe_tx_data``
      - 512
      - out
@@ -188,12 +188,15 @@ DLL ports (north edge, ``pclk``)
      - out
      - Link rate, same coding as ``pipe_rate``
 
-A transmit word is taken in a cycle with ``dll_tx_valid`` and
-``dll_tx_ready`` both high. ``dll_tx_ready`` is high only while the lanes
-send the ``DATA`` pattern, and is low in the cycles in which a sync header
-gap, an SDS or a SKP ordered set is sent. When ``dll_tx_ready`` is high and
-``dll_tx_valid`` is low, the lanes send a data-block word of zeros, so a data
-block is never cut short.
+A transmit word is taken in a cycle with ``dll_tx_valid`` and ``dll_tx_ready``
+both high. ``dll_tx_ready`` is high while at least one lane sends a data
+block. So it is low in the sync header gap, during a SKP ordered set and in a
+block in which every lane sends something else, such as the first SDS of the
+``DATA`` pattern. A lane in another pattern leaves its part of ``dll_tx_data``
+unused. A lane that joins the ``DATA`` pattern later starts with its own SDS
+while the other lanes go on with data blocks. When ``dll_tx_ready`` is high
+and ``dll_tx_valid`` is low, the lanes send a data-block word of zeros, so a
+data block is never cut short.
 
 Register port (west edge, ``cfg_clk``)
 --------------------------------------
@@ -330,6 +333,10 @@ named read as zero. "W1C" bits are cleared by writing 1.
      - none
      - Not mapped (error)
 
+The words of these ranges that no table below names (``0x004`` to ``0x00F``,
+``0x013``, ``0x01E``, ``0x01F`` and ``0x084`` to ``0x08F``) are not mapped
+either, and an access to them ends with an error.
+
 Port registers
 ~~~~~~~~~~~~~~
 
@@ -387,12 +394,12 @@ Sequencer registers
      - ``PRESCALE``
      - RW
      - 849
-     - [15:0] timer tick every ``PRESCALE + 1`` ``seq_clk`` cycles
+     - [15:0] timer tick every ``PRESCALE + 1`` ``seq_clk`` cycles. A write acts on the running prescaler from the next cycle, and a count at or above the new value ends the period at once.
    * - ``0x014`` to ``0x017``
      - ``TIMER0`` to ``TIMER3``
      - RW
      - ``0xFFFF``
-     - [15:0] terminal count in ticks
+     - [15:0] terminal count in ticks. A write acts on the running timer from the next cycle, and a timer whose count has reached the new terminal count expires at once.
    * - ``0x018``
      - ``FLAGS``
      - RW
@@ -452,7 +459,7 @@ Central pclk registers
      - ``SKP_INTERVAL``
      - RW
      - 370
-     - [11:0] transmitted blocks between SKP ordered sets (minimum 4; smaller values act as 4)
+     - [11:0] transmitted blocks between SKP ordered sets (minimum 4, smaller values act as 4). A new value is compared with the running count of blocks since the last SKP, so the next SKP is sent as soon as that count is at or above it.
    * - ``0x083``
      - ``RX_WORDS``
      - RO
@@ -494,15 +501,15 @@ Lane ``i`` occupies ``0x100 + 32*i`` to ``0x100 + 32*i + 31``. Offsets:
    * - ``8 + 3*j``
      - ``HIST_j_A``
      - RO
-     - Entry ``j`` (0 is the newest): [3:0] type (1 TS1, 2 TS2, 3 EIEOS, 4 EIOS, 5 SDS, 6 SKP, 7 control SKP), [15:8] link, [23:16] lane, [31:24] N_FTS
+     - Entry ``j`` (0 is the newest): [3:0] type (1 TS1, 2 TS2, 3 EIEOS, 4 EIOS, 5 SDS, 6 SKP, 7 control SKP), [15:8] link, [23:16] lane, [31:24] N_FTS. Link, lane and N_FTS read zero unless the entry is a TS1 or TS2.
    * - ``9 + 3*j``
      - ``HIST_j_B``
      - RO
-     - [7:0] rate identifier, [15:8] training control
+     - [7:0] rate identifier, [15:8] training control, both zero unless the entry is a TS1 or TS2
    * - ``10 + 3*j``
      - ``HIST_j_C``
      - RO
-     - Symbols 6 to 9 (TS1, TS2), or the 24-bit payload (SKP, control SKP)
+     - Symbols 6 to 9 (TS1, TS2), the 24-bit payload (SKP, control SKP), or zero (EIEOS, EIOS, SDS)
 
 Every lane register resets to zero with the ``pclk`` domain, so
 ``pipe_tx_deemph`` is zero after reset. Entries ``j`` at or beyond ``HISTORY_DEPTH`` (2 in this design, see the specification, section Sizes and margins) and the offsets
@@ -524,14 +531,14 @@ outstanding.
 Microcode
 ~~~~~~~~~
 
-Word ``n`` (0 to 255) is 128 bits at ``0x400 + 4*n`` to ``0x403 + 4*n``,
-bits 31 to 0 first. Offsets 0 and 1 are bank 0 and offsets 2 and 3 bank 1.
-A write to offset 0 or 2 is held in a staging register; a write to offset 1
-writes the bank 0 word ``{wdata, staged}``, and a write to offset 3 writes the
-bank 1 word ``{wdata, staged}``. So a word is loaded as offsets 0, 1, 2 and
-3 in that order. A read returns the addressed 32 bits. The microcode is kept
-through every reset. An access while the sequencer runs is refused with an
-error.
+Word ``n`` (0 to 255) is 128 bits at ``0x400 + 4*n`` to ``0x403 + 4*n``, bits
+31 to 0 first. Offsets 0 and 1 are bank 0 and offsets 2 and 3 bank 1. Both
+banks share one staging register, which holds the last write to offset 0 or 2
+of any word. A write to offset 1 writes the bank 0 half of its word as
+``{wdata, staged}``, and a write to offset 3 writes the bank 1 half the same
+way. So a word is loaded as offsets 0, 1, 2 and 3 in that order. A read
+returns the addressed 32 bits. The microcode is kept through every reset. An
+access while the sequencer runs is refused with an error.
 
 Sequencer
 ---------
@@ -658,6 +665,13 @@ snapshot request already sees the change. For example a microword with
 ``COUNT_DEC`` followed by a branch on counter zero sees the decremented
 count.
 
+The lane conditions are formed from the registered ``COND_LANES`` and
+``ACTIVE_LANES``, not from their next values. So the lane-mask conditions see
+a ``LANES_LOAD`` one microword later than the other internal conditions, and
+the microword right after it still tests the old ``COND_LANES``. Likewise a
+register write of ``ACTIVE_LANES`` reaches the all-lane and any-lane
+conditions one ``seq_clk`` cycle after the register changes.
+
 .. list-table::
    :header-rows: 1
 
@@ -744,7 +758,7 @@ status.
      - ``dll_link_up`` takes ``CMD_ARG[0]`` and ``dll_link_rate`` ``CMD_ARG[2:1]`` (lanes ignored)
    * - 7
      - ``MARGIN_TX``
-     - Send a control SKP ordered set carrying ``CMD_DATA`` as its margin payload in place of the next scheduled SKP, without restarting the SKP count. Dropped on a lane that sends electrical idle.
+     - Send a control SKP ordered set carrying ``CMD_DATA`` as its margin payload in place of the next scheduled SKP, without restarting the SKP count. Dropped on a lane that sends electrical idle. A second ``MARGIN_TX`` applied before that SKP, or on the boundary that starts it, replaces the payload.
    * - 8
      - ``LANE_ENABLE``
      - The active lanes of the ``pclk`` domain become ``CMD_LANES`` (a value, not a selection)
@@ -770,12 +784,14 @@ it also tests condition ``0x3C``.
 Lane status bits
 ----------------
 
-Each bit is set by the receive path and held until a ``STATUS_CLEAR``
-command, except ``LINK_MATCH``, which follows the last TS received and is not
-cleared. Every recognised ordered set enters the history. A set and a clear of
-one bit in the same cycle leave it set. Clearing ``TS1_8``, ``TS2_8`` or
-``LOCK`` also restarts its run count. A run of TS1 or TS2 is broken by a TS of
-the other kind, an EIOS, an SDS or a data block.
+Each bit is set by the receive path and held until a ``STATUS_CLEAR`` command,
+except ``LINK_MATCH``, which follows the last TS received and is not cleared.
+Every recognised ordered set enters the history. An ordered set whose symbol 0
+is not in the table of ordered sets, and a block with sync header ``2'b00`` or
+``2'b11``, do not. A set and a clear of one bit in the same cycle leave it
+set. Clearing ``TS1_8``, ``TS2_8`` or ``LOCK`` also restarts its run count. A
+run of TS1 or TS2 is broken by a TS of the other kind, an EIOS, an SDS or a
+data block. Other blocks between two TS do not break it.
 
 .. list-table::
    :header-rows: 1
@@ -785,7 +801,7 @@ the other kind, an EIOS, an SDS or a data block.
      - Set when
    * - 0
      - ``TS1_8``
-     - Eight TS1 in a row have been received (a SKP or EIEOS between them does not break the run)
+     - Eight TS1 in a row have been received
    * - 1
      - ``TS2_8``
      - Eight TS2 in a row have been received
@@ -812,7 +828,7 @@ the other kind, an EIOS, an SDS or a data block.
      - Eight blocks in a row started with a valid sync header
    * - 9
      - ``LINK_MATCH``
-     - The link number of the last TS1 or TS2 equals the lane's own ``TX_FIELDS`` link number
+     - The link number of the last TS1 or TS2 equals the lane's own ``TX_FIELDS`` link number. It is compared in every cycle, so a ``TS_FIELDS`` command changes it without a new TS.
    * - 10
      - ``EQ_REQ``
      - A TS1 with a nonzero equalization control field (symbol 6 bits 1:0) has been received
@@ -856,15 +872,17 @@ A transmitted SKP is three ``0xAA`` words and an end word. Its payload is
 zero, or for ``MARGIN_TX``, ``{8'h00, CMD_DATA}``. A transmitted TS1 or TS2
 carries the lane's own number in symbol 2.
 
-Data blocks are scrambled and ordered-set blocks are not. Each lane has a
-23-bit LFSR, shifted once per bit, bit 0 of symbol 0 first. The output bit is
-state bit 22; the next state is the state shifted left by one within 23 bits,
-XORed with ``0x210125`` when bit 22 was 1. A data bit is XORed with the
-output bit. The LFSR advances only over data-block words, and is set to its
-lane's seed at the end of each EIEOS that is sent or received. Seeds by lane
-number modulo 8: ``0x1DBFBC``, ``0x0607BB``, ``0x1EC760``, ``0x18C0DB``,
-``0x010F12``, ``0x19CFC9``, ``0x0277CE``, ``0x1BB807``. After reset each
-LFSR holds its seed.
+Data blocks are scrambled and ordered-set blocks are not. Each lane has two
+23-bit LFSRs, one for the words it sends and one for the words it receives.
+An LFSR is shifted once per bit, bit 0 of symbol 0 first. The output bit is
+state bit 22, and the next state is the state shifted left by one within 23
+bits, XORed with ``0x210125`` when bit 22 was 1. A data bit is XORed with the
+output bit. Each LFSR advances only over the data-block words of its
+direction. The transmit LFSR is set to the lane's seed at the end of each
+EIEOS sent, and the receive LFSR at the end of each EIEOS received. Seeds by
+lane number modulo 8: ``0x1DBFBC``, ``0x0607BB``, ``0x1EC760``,
+``0x18C0DB``, ``0x010F12``, ``0x19CFC9``, ``0x0277CE``, ``0x1BB807``. After
+reset each LFSR holds its seed.
 
 Receive path and deskew
 -----------------------
