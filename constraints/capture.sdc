@@ -11,7 +11,9 @@ source [file join $constraints_dir common.sdc]
 # The test mux takes the scan mux, so the cfg clock mux passes scan_clk to the cfg_clk domain.
 set_case_analysis 1 [get_ports test_mode]
 # The scan mux takes the clock gate, whose pulse counter gives one launch and one capture edge of seq_clk and pclk.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en falls at the start of capture, so it is held at the scan muxes' select pins and not at the port.
+set_case_analysis 0 [get_pins {u_clocks/u_seq_ctrl/u_scan_mux/u_inv/A u_clocks/u_seq_ctrl/u_scan_mux/u_ao22/B2}]
+set_case_analysis 0 [get_pins {u_clocks/u_pclk_ctrl/u_scan_mux/u_inv/A u_clocks/u_pclk_ctrl/u_scan_mux/u_ao22/B2}]
 
 # Port budgets, against the mean clock arrival
 source /opt/signoff/sdc.tcl
@@ -38,7 +40,15 @@ set_output_delay {*}$scan_arrival -max 2500 [get_ports {cfg_ack cfg_rdata cfg_er
 set_output_delay {*}$scan_arrival -min 0 [get_ports {cfg_ack cfg_rdata cfg_error}]
 
 # Test ports
-# scan_en and test_mode are held above, and test_at_speed is bounded with the resets.
+# test_mode is held above, and test_at_speed is bounded with the resets.
+# Each controller samples scan_en through a two-flop synchronizer and gives its launch edge three
+# periods of its clock after the first stage takes the fall (the clock-pulse check asserts it).
+# The tester lowers scan_en with scan_clk stopped, so every flop sees the fall before its next edge
+# if the port reaches its SE pin, and each SRAM gate its SE pin, within 2.0 ns. That leaves a
+# pclk period of the three for clock skew and setup. No clock edge meets the fall at a flop, so
+# hold is not checked.
+set_max_delay -ignore_clock_latency 2000 -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 # The tester drives scan_in and strobes scan_out only while shifting, so the ports keep their
 # budget against scan_clk here too.
 set scan_arrival [at_mean_arrival scan_clk]

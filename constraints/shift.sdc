@@ -11,7 +11,10 @@ source [file join $constraints_dir common.sdc]
 # Both controllers and the cfg clock mux pass scan_clk, so every scan flop shifts on it.
 set_case_analysis 1 [get_ports test_mode]
 # Scan mux on scan_clk, and scan flops take SI.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en rises before the first shift edge, so it is held at the scan muxes' select pins and timed
+# from the port.
+set_case_analysis 1 [get_pins {u_clocks/u_seq_ctrl/u_scan_mux/u_inv/A u_clocks/u_seq_ctrl/u_scan_mux/u_ao22/B2}]
+set_case_analysis 1 [get_pins {u_clocks/u_pclk_ctrl/u_scan_mux/u_inv/A u_clocks/u_pclk_ctrl/u_scan_mux/u_ao22/B2}]
 
 # Port budgets, against the mean clock arrival
 # Every flop is on scan_clk here, so each port keeps its budget against scan_clk.
@@ -37,8 +40,11 @@ set_output_delay {*}$scan_arrival -max 2500 [get_ports {cfg_ack cfg_rdata cfg_er
 set_output_delay {*}$scan_arrival -min 0 [get_ports {cfg_ack cfg_rdata cfg_error}]
 
 # Test ports
-# scan_en and test_mode are held above, and test_at_speed is bounded with the resets.
-set_input_delay {*}$scan_arrival -max 2500 [get_ports scan_in]
-set_input_delay {*}$scan_arrival -min 0 [get_ports scan_in]
+# test_mode is held above, and test_at_speed is bounded with the resets.
+set_input_delay {*}$scan_arrival -max 2500 [get_ports {scan_in scan_en}]
+set_input_delay {*}$scan_arrival -min 0 [get_ports {scan_in scan_en}]
+# scan_en also reaches the controllers' synchronizers, whose flops stay on seq_clk and pclk.
+# That path keeps the crossing bound beyond the tester's 2500 ps budget.
+set_max_delay -ignore_clock_latency 3500 -from [get_ports scan_en] -to [get_clocks {seq_clk pclk}]
 set_output_delay {*}$scan_arrival -max 2500 [get_ports scan_out]
 set_output_delay {*}$scan_arrival -min 0 [get_ports scan_out]

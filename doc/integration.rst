@@ -302,7 +302,13 @@ the latency taken off in the same way. Inputs are driven by ``BUFx4_ASAP7_75t_R`
      - 2.5 ns
      - 10 fF
    * - West
-     - ``test_mode``, ``scan_en``, ``test_at_speed``
+     - ``scan_en``
+     - ``scan_clk`` in ``shift``, none in ``capture``
+     - 2.5 ns in ``shift``, see below
+     - none
+     - none
+   * - West
+     - ``test_mode``, ``test_at_speed``
      - none
      - static
      - none
@@ -315,7 +321,13 @@ the latency taken off in the same way. Inputs are driven by ``BUFx4_ASAP7_75t_R`
      - none
 
 Minimum delays are 0 ps. The budgets hold in all three modes, at SS for setup
-and at SS and FF for hold. In shift every port is timed against ``scan_clk``,
+and at SS and FF for hold. ``scan_en`` is 0 in ``func``. In ``shift`` it has
+the budget of the other test inputs, so it may rise up to 2.5 ns after the
+``scan_clk`` edge before the first shift edge. In ``capture`` it falls with
+``scan_clk`` stopped, and the block times it from the port. Every scan flop,
+SRAM clock gate and synchronizer that it drives sees it within 2.0 ns, while
+each clock controller gives its launch edge at least three periods of its
+clock after its synchronizer has taken the fall (see Test). In shift every port is timed against ``scan_clk``,
 and in capture the register port is too, since the ``cfg_clk`` domain then
 runs on ``scan_clk``. ``pclk`` budgets are met at 1.0 GHz, so they also hold
 at the lower rates.
@@ -650,9 +662,10 @@ block's register clock pins. The arcs compared for each mode and corner, each in
 Each flat session took about 1.6 minutes on release 1.0. On release 1.1,
 ``make views`` took 9.5 minutes and ``make compare-models`` 6.4.
 
-``scan_en`` and ``test_mode`` have no arc, since each mode holds them
-constant, and ``VDD`` and ``VSS`` appear as plain input pins. The block
-bounds its resets, ``test_at_speed``, ``scan_in`` and ``scan_out`` by
+``test_mode`` has no arc, since each mode holds it constant, and ``scan_en``
+has arcs only in the ``shift`` and ``capture`` models. ``VDD`` and ``VSS``
+appear as plain input pins. The block bounds its resets, ``test_at_speed``,
+``scan_en`` in ``capture``, ``scan_in`` and ``scan_out`` by
 ``set_max_delay`` without clock latency, while the models turn them into
 ordinary arcs that include the latency, so the top needs the same exceptions
 as the hand-off SDC.

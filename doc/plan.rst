@@ -783,7 +783,12 @@ from a small pulse counter on the free-running clock, started when
 ``scan_en`` falls (seen through a synchronizer) and enabled by
 ``test_at_speed``. The pulses are cut from the running functional clocks, so
 ``seq_clk`` and ``pclk`` must run at speed during capture. Both mux selects
-are held by case analysis in all modes.
+are held by case analysis in all modes, the test mux's at the ``test_mode``
+port and the scan mux's at its own pins in ``shift`` and ``capture``. The
+``scan_en`` port itself is held only in ``func``. In ``shift`` it is timed
+against ``scan_clk``, and in ``capture`` its paths are bounded at 2.0 ns,
+because the launch edge comes at least three periods of the controller's
+clock after its synchronizer takes the fall.
 
 The controllers' flops run on the functional clock and are not on a
 chain. The reset synchronizers and release reports are not on a chain either,

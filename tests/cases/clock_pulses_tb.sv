@@ -45,8 +45,10 @@ module clock_pulses_tb;
   // Edge records
   int seq_rises, pclk_rises, seq_last_rise, pclk_last_rise, seq_gap, pclk_gap;
   int seq_width, pclk_width;
+  int seq_first_rise, pclk_first_rise;
 
   always @(posedge seq_out) begin
+    if (seq_rises == 0) seq_first_rise = $time;
     seq_gap = $time - seq_last_rise;
     seq_last_rise = $time;
     seq_rises++;
@@ -54,6 +56,7 @@ module clock_pulses_tb;
   always @(negedge seq_out) seq_width = $time - seq_last_rise;
 
   always @(posedge pclk_out) begin
+    if (pclk_rises == 0) pclk_first_rise = $time;
     pclk_gap = $time - pclk_last_rise;
     pclk_last_rise = $time;
     pclk_rises++;
@@ -71,6 +74,15 @@ module clock_pulses_tb;
       errors++;
     end else begin
       $display("ok   %s: %s passed %0d rising edges", what, clock, seen);
+    end
+  endtask
+
+  task automatic expect_at_least(string what, string clock, int seen, int wanted);
+    if (seen < wanted) begin
+      $display("FAIL %s: %s %0d ps, expected at least %0d ps", what, clock, seen, wanted);
+      errors++;
+    end else begin
+      $display("ok   %s: %s %0d ps", what, clock, seen);
     end
   endtask
 
@@ -103,6 +115,7 @@ module clock_pulses_tb;
 
   // One capture: shift a few scan_clk cycles, stop scan_clk, drop scan_en
   task automatic capture(string what, logic at_speed, int wanted);
+    int fall_time;
     test_at_speed = at_speed;
     scan_en = 1'b1;
     scan_clk_run = 1'b1;
@@ -115,10 +128,14 @@ module clock_pulses_tb;
     #(4 * SCAN_HALF);
     clear_counts();
     scan_en = 1'b0;
+    fall_time = $time;
     #(60 * PCLK_HALF * 2);
     expect_count({what, ", capture"}, "seq_clk", seq_rises, wanted);
     expect_count({what, ", capture"}, "pclk", pclk_rises, wanted);
     if (wanted == 2) begin
+      // The constraints give scan_en's paths in capture three clock periods from the fall
+      expect_at_least({what, ", scan_en fall to launch"}, "seq_clk", seq_first_rise - fall_time, 3 * 2 * SEQ_HALF);
+      expect_at_least({what, ", scan_en fall to launch"}, "pclk", pclk_first_rise - fall_time, 3 * 2 * PCLK_HALF);
       expect_value({what, ", launch to capture"}, "seq_clk", seq_gap, 2 * SEQ_HALF);
       expect_value({what, ", launch to capture"}, "pclk", pclk_gap, 2 * PCLK_HALF);
       expect_value({what, ", capture pulse width"}, "seq_clk", seq_width, SEQ_HALF);
