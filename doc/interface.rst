@@ -250,6 +250,8 @@ An access ends with ``cfg_error`` high, and with no effect, when:
   domain enters reset while the access is in progress (``ERRORS[1]`` is set
   in both cases),
 * the address is in the microcode while the sequencer runs,
+* the address is in the results memory and sequencer writes hold the access
+  off for too long (see Results memory),
 * the address is in the ``pclk`` domain while an earlier ``pclk`` access that
   timed out is still outstanding (no ``ERRORS`` bit is set),
 * the access is in the ``pclk`` domain and no answer comes within 256
@@ -517,9 +519,16 @@ Results memory
 port, kept through every reset. When a port access and a sequencer write
 meet in one ``seq_clk`` cycle, the sequencer goes first and the port access
 is done in the next cycle without a sequencer write, so a read of the same
-address returns the sequencer's data. Microcode that writes the results
-memory in every cycle holds the port access until it stops. Two port accesses never meet, since the port has one access
-outstanding.
+address returns the sequencer's data. A port access that sequencer writes
+have held off for 16 consecutive ``seq_clk`` cycles ends with ``cfg_error``
+and no effect, and sets no ``ERRORS`` bit. So microcode that writes the
+results memory in every cycle cannot hold the port, and a ``SEQ_CTRL`` write
+with ``RUN`` = 0 can still halt it. For example, with microcode word
+``0x50`` writing ``CMD_DATA`` ``0x1234`` (``RES_SOURCE`` 3) to results word
+``0x10`` and jumping to ``0x50``, and the sequencer started there, a read of
+``0x320`` ends with ``cfg_error``, a write of ``SEQ_CTRL`` with ``RUN`` = 0
+then halts the sequencer, and a read of ``0x310`` returns ``0x1234``. Two
+port accesses never meet, since the port has one access outstanding.
 
 Microcode
 ~~~~~~~~~

@@ -203,7 +203,14 @@ Results memory
 
 The results SRAM is written by the sequencer (``RES_WRITE``) and read and
 written by the register port. When both meet in one ``seq_clk`` cycle the
-sequencer goes first and the port access follows in the next cycle.
+sequencer goes first and the port access follows in the next cycle. A port
+access that the sequencer has held off for 16 cycles in a row is dropped and
+answered with an error, because microcode that writes in every cycle would
+otherwise hold the register port, and with it the ``SEQ_CTRL`` write that
+could halt the microcode. The ``seq_clk`` bridge thus always gets its answer
+within 18 cycles. If the port's request has fallen in the meantime, after a
+``cfg_clk`` reset, the bridge drops the answer and raises no acknowledge, so
+the next request never takes an old answer.
 
 Register port and bridges
 ~~~~~~~~~~~~~~~~~~~~~~~~~

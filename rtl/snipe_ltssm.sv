@@ -120,6 +120,7 @@ module snipe_ltssm #(
   logic [7:0]   results_port_addr;
   logic [31:0]  results_port_wdata;
   logic         results_port_done;
+  logic         results_port_error;
   logic [31:0]  results_port_rdata;
 
   logic         unused_scan_in;
@@ -220,6 +221,7 @@ module snipe_ltssm #(
     .results_port_addr   (results_port_addr),
     .results_port_wdata  (results_port_wdata),
     .results_port_done   (results_port_done),
+    .results_port_error  (results_port_error),
     .results_port_rdata  (results_port_rdata)
   );
 
@@ -257,6 +259,7 @@ module snipe_ltssm #(
     .port_addr   (results_port_addr),
     .port_wdata  (results_port_wdata),
     .port_done   (results_port_done),
+    .port_error  (results_port_error),
     .port_rdata  (results_port_rdata)
   );
 

@@ -1,4 +1,7 @@
-// Results memory, one 256x32 SRAM written by the sequencer and reached from the register port
+// Results memory, one 256x32 SRAM written by the sequencer and reached from the register port.
+// A sequencer write always goes first, and a port access waits for the next cycle without
+// one. A port access held off for 16 cycles in a row ends with port_error and leaves the
+// memory untouched, so microcode that writes every cycle cannot hold the port.
 module snipe_results (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,11 +16,16 @@ module snipe_results (
   input  logic [7:0]  port_addr,
   input  logic [31:0] port_wdata,
   output logic        port_done,
+  output logic        port_error,
   output logic [31:0] port_rdata
 );
 
   logic        pending_q;
+  logic [3:0]  held_count_q;
   logic        done_q;
+  logic        error_q;
+  logic        held_off;
+  logic        starved;
   logic        serve_port;
 
   logic        ram_enable;
@@ -27,17 +35,22 @@ module snipe_results (
   logic        ram_clock;
 
   // Arbitration
-  // A sequencer write always goes first. The port access waits in pending_q
-  // for the next cycle without one, and its fields are held by the bridge.
+  // The port access waits in pending_q, and its fields are held by the bridge.
+  assign held_off = pending_q & seq_write;
+  assign starved = held_off & (held_count_q == 4'd15);
   assign serve_port = pending_q & ~seq_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_q <= 1'b0;
-      done_q    <= 1'b0;
+      pending_q    <= 1'b0;
+      held_count_q <= '0;
+      done_q       <= 1'b0;
+      error_q      <= 1'b0;
     end else begin
-      pending_q <= port_access | (pending_q & seq_write);
-      done_q    <= serve_port;
+      pending_q    <= port_access | (held_off & ~starved);
+      held_count_q <= held_off ? held_count_q + 4'd1 : 4'd0;
+      done_q       <= serve_port | starved;
+      error_q      <= starved;
     end
   end
 
@@ -66,5 +79,6 @@ module snipe_results (
   );
 
   assign port_done = done_q;
+  assign port_error = error_q;
 
 endmodule

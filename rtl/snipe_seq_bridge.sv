@@ -1,8 +1,10 @@
 // Register bridge, seq_clk side.
 // The request from the register port is synchronized once and its held fields
 // are copied when it is first seen. The access goes to the sequencer
-// registers, the microcode or the results memory, and the acknowledge rises
-// with its read data and error status held until the request falls.
+// registers, the microcode or the results memory, each of which ends it within
+// a bounded number of cycles, and the acknowledge rises with its read data and
+// error status held until the request falls. An access whose request fell
+// before it ended gets no acknowledge, and the bridge goes back to idle.
 module snipe_seq_bridge (
   input  logic        clk,
   input  logic        rst_n,
@@ -37,6 +39,7 @@ module snipe_seq_bridge (
   output logic [7:0]  results_addr,
   output logic [31:0] results_wdata,
   input  logic        results_done,
+  input  logic        results_error,
   input  logic [31:0] results_rdata
 );
 
@@ -50,6 +53,8 @@ module snipe_seq_bridge (
   state_t      state_q;
   logic        req_sync;
   logic        req_live;
+  logic        withdrawn_q;
+  logic        dropped;
   logic        write_q;
   logic [11:0] addr_q;
   logic [31:0] wdata_q;
@@ -99,6 +104,21 @@ module snipe_seq_bridge (
   assign results_addr = addr_q[7:0];
   assign results_wdata = wdata_q;
 
+  // Withdrawn request
+  // A cfg_clk reset drops the request while an access is under way, and the
+  // port can raise its next request before the access ends. That request must
+  // not take the old answer, and the port must not see an acknowledge pulse,
+  // so a dropped access ends without one.
+  always_ff @(posedge clk) begin
+    if (!rst_n || state_q == IDLE) begin
+      withdrawn_q <= 1'b0;
+    end else if (!req_live) begin
+      withdrawn_q <= 1'b1;
+    end
+  end
+
+  assign dropped = withdrawn_q | ~req_live;
+
   // Handshake
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -112,7 +132,9 @@ module snipe_seq_bridge (
           end
         end
         DISPATCH: begin
-          if (to_registers || (to_microcode && running)) begin
+          if ((to_registers || (to_microcode && running)) && dropped) begin
+            state_q <= IDLE;
+          end else if (to_registers || (to_microcode && running)) begin
             state_q <= ACK;
             ack_q   <= 1'b1;
           end else begin
@@ -120,7 +142,9 @@ module snipe_seq_bridge (
           end
         end
         WAIT: begin
-          if (microcode_done || results_done) begin
+          if ((microcode_done || results_done) && dropped) begin
+            state_q <= IDLE;
+          end else if (microcode_done || results_done) begin
             state_q <= ACK;
             ack_q   <= 1'b1;
           end
@@ -142,7 +166,7 @@ module snipe_seq_bridge (
       error_q <= to_registers ? reg_error : (to_microcode & running);
     end else if (state_q == WAIT) begin
       rdata_q <= to_microcode ? microcode_rdata : results_rdata;
-      error_q <= 1'b0;
+      error_q <= to_results & results_error;
     end
   end
 

@@ -52,6 +52,7 @@ module snipe_sequencer (
   output logic [7:0]   results_port_addr,
   output logic [31:0]  results_port_wdata,
   input  logic         results_port_done,
+  input  logic         results_port_error,
   input  logic [31:0]  results_port_rdata
 );
 
@@ -511,6 +512,7 @@ module snipe_sequencer (
     .results_addr     (results_port_addr),
     .results_wdata    (results_port_wdata),
     .results_done     (results_port_done),
+    .results_error    (results_port_error),
     .results_rdata    (results_port_rdata)
   );
 
