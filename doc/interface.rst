@@ -46,11 +46,20 @@ edges after its clock runs. A domain reports that it is released one clock
 edge after its synchronizer releases; the report is cleared at once when the
 reset port falls.
 
-Another domain treats a domain as in reset while that domain's reset port,
-synchronized into its own clock, is low, or while that domain's release
-report, synchronized into its own clock, is low. So a reset that starts and
-ends while ``pclk`` is stopped still counts until ``pclk`` has run and
-applied it.
+Each domain sees the reset state of the two others through a view, a
+register in its own clock that reads 1 while the other domain is out of
+reset. In this document a domain is in reset, for another domain, while that
+domain's view of it is low. Every flop of the observing domain takes the view
+on the same edge. The view falls at most three edges of the observer's clock
+after the other domain's reset port falls, since the copies of the reset port
+and of the release report are cleared at once and pass two more flops. After
+the reset port has fallen, the view stays low until the observer has seen the
+release report low and then high again. So a reset pulse of any width, even
+one that starts and ends while ``pclk`` is stopped, never shows a domain as
+out of reset before it has been reset on its own clock and released. The
+view rises on about the fourth edge of the observer's clock after the release
+report rises. While the observer's own clock is stopped its views hold, so after a
+restart the observer can still act on the old value on its first two edges.
 
 PIPE ports (south edge, ``pclk``)
 ---------------------------------
@@ -357,7 +366,7 @@ Port registers
      - ``DOMAINS``
      - RO
      - see fields
-     - [0] ``seq_clk`` domain out of reset, [1] ``pclk`` domain out of reset, [2] a timed-out ``pclk`` access is outstanding (it stays 1 through a ``cfg_clk`` reset until the synchronized ``pclk`` acknowledge is low)
+     - [0] ``seq_clk`` domain out of reset, [1] ``pclk`` domain out of reset, each as the ``cfg_clk`` domain's view shows it (see Clocks and resets), [2] a timed-out ``pclk`` access is outstanding (it stays 1 through a ``cfg_clk`` reset until the synchronized ``pclk`` acknowledge is low)
    * - ``0x003``
      - ``ERRORS``
      - W1C
@@ -947,5 +956,8 @@ Resets of one domain
      - Every lane sends electrical idle, status, history and counters clear, the deskew restarts unaligned, ``dll_rx_valid`` and ``dll_tx_ready`` go low, ``pipe_rate``, ``dll_link_up`` and ``dll_link_rate`` go to 0, all lanes become active and ``SKP_INTERVAL`` returns to 370. A command in progress is dropped and busy clears. Register accesses to ``pclk`` addresses get an error until the domain is released.
    * - ``cfg_rst_n``
      - The register port and ``SCRATCH`` and ``ERRORS`` reset, and an access in progress is lost (a write in flight takes effect at most once). The sequencer and the lanes go on.
+
+The other domains take each reset, and its release, through their views of
+the reset domain (see Clocks and resets).
 
 The microcode and results memories keep their contents through every reset.

@@ -227,8 +227,8 @@ Clock and reset unit
 
 This unit holds the clock controllers of ``seq_clk`` and ``pclk`` (see Test),
 the ``cfg_clk`` mux that selects ``scan_clk`` in test mode, and for each
-domain a reset synchronizer, a release report and synchronized copies of the
-other two domains' reset ports and release reports.
+domain a reset synchronizer, a release report and a view of each of the other
+two domains' reset state (see Resets of one domain).
 
 Writing a training table
 ------------------------
@@ -342,8 +342,9 @@ training timers must not.
    * - Register access, ``cfg_clk`` to ``seq_clk`` and ``pclk``
      - Four-phase request and acknowledge, address and data held
    * - Reset state, each domain to the two others
-     - Reset port and release report of each domain, two-flop synchronizer
-       each
+     - Reset port and release report of each domain, each into a two-flop
+       synchronizer that it clears at once, combined and registered in two
+       flops of the observer's clock
 
 Four-phase level handshakes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -371,10 +372,12 @@ does. The rules behind it are these:
 * Each domain has a release report. It is cleared at once when the reset port
   falls and is set one clock edge after the synchronizer releases, so it only
   rises after the domain's flops have been reset on a running clock.
-* Another domain treats a domain as in reset while that domain's reset port,
-  synchronized into the observer's clock, is low, or while its release
-  report, synchronized the same way, is low. No domain relies on another
-  domain's synchronizer alone.
+* Another domain sees a domain through a view in its own clock. The view
+  copies the reset port and the release report, each into two flops that
+  the signal clears at once, and keeps a flag that the reset port clears at
+  once and that sets when the release report copy reads 0. The AND of the
+  three passes two flops without reset, whose output is the view. No domain
+  relies on another domain's synchronizer alone.
 * ``dll_rx_valid``, ``dll_tx_ready`` and ``cfg_ack`` are also forced low by
   their domain's synchronizer output as soon as it asserts. A synchronously
   reset flop keeps its last value while its clock is stopped, and the DLL
@@ -388,12 +391,32 @@ ran, so with ``pclk`` stopped and ``pclk_rst_n`` low the other domains would
 still see ``pclk`` as running, a register access would wait for an
 acknowledge that never comes, and the condition unit would take unreset lane
 status. The asynchronous clear of the synchronizer and of the release report
-lets the observers see the reset at once. A reset that starts and ends while
-``pclk`` is stopped still counts, because the release report stays low until
-``pclk`` has run and applied it. Only the release edge needs recovery and
-removal timing, and it is synchronous to the domain's clock. The articles
-listed under References discuss the same structure and the rule that valids
-are held low across a reset release.
+lets the observers see the reset without a ``pclk`` edge. A reset that starts
+and ends while ``pclk`` is stopped still counts, because the release report
+stays low until ``pclk`` has run and applied it. Only the release edge needs
+recovery and removal timing, and it is synchronous to the domain's clock. The
+articles listed under References discuss the same structure and the rule that
+valids are held low across a reset release.
+
+The view's output is a register, so it changes only on the observer's clock
+edges and every flop that uses it sees a reset on the same edge. A view
+built as an AND of the copies would fall at any moment, and flops that take
+it into their next state could split: the register port could end in an
+unused state code, or the command stage could load a rate on some bits and
+not on others. The first of the two output flops can go metastable when a
+copy clears between edges, so the view falls at most about three observer
+cycles after the reset port falls. It rises about four observer cycles after
+the release report rises.
+
+The flag covers a short pulse. The reset port and the release report reach
+the observer by different paths, so after a pulse of 50 ps with ``pclk``
+stopped, the copy of the port can release before the copy of the report has
+fallen, and the view would then read 1 for a cycle although ``pclk`` has not
+been reset yet. With the flag the view waits until the report has been seen
+low and high again. The report copy is cleared at once, not only sampled,
+because the observer's own clock can be stopped for the whole reset and
+release of the other domain (``pclk`` observing a ``seq_clk`` reset during a
+rate change), and a sampled copy would then never read 0.
 
 The pclk access timeout
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -793,10 +816,10 @@ from a small pulse counter on the free-running clock, started when
 are held by case analysis in all modes.
 
 The controllers' flops run on the functional clock and are not on a
-chain. The reset synchronizers and release reports are not on a chain either,
-since ASAP7 has no scan flop with an asynchronous clear. Crossings are not
-captured at speed, but they keep their ``set_max_delay`` bounds in capture,
-since a false path or a clock group would remove them.
+chain. The reset synchronizers, release reports and the views' flags are not
+on a chain either, since ASAP7 has no scan flop with an asynchronous clear.
+Crossings are not captured at speed, but they keep their ``set_max_delay``
+bounds in capture, since a false path or a clock group would remove them.
 
 Scan uses ASAP7's ``SDFH`` flops, swapped in and stitched by the project's
 own database script, because the flow's scan replacement fails on ASAP7.

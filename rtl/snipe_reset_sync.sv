@@ -10,8 +10,8 @@ module snipe_reset_sync (
   logic stage2_q;
   logic released_q;
 
-  // The only asynchronous resets of the design are here. Assertion needs no
-  // clock, so a domain whose clock is stopped still reads as in reset.
+  // Assertion needs no clock, so a domain whose clock is stopped still reads
+  // as in reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_q   <= 1'b0;
