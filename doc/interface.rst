@@ -252,12 +252,15 @@ taken, and a request that is high when the domain is released is served.
 clock edge. Likewise ``dll_rx_valid`` and ``dll_tx_ready`` fall as soon as
 ``pclk_rst_n`` falls, even with ``pclk`` stopped.
 
-An access ends with ``cfg_error`` high, and with no effect, when:
+An access ends with ``cfg_error`` high, and with no effect unless noted, when:
 
 * the address is not mapped, or a write goes to a read-only register,
 * the address is in a domain that is in reset (answered at once), or the
   domain enters reset while the access is in progress (``ERRORS[1]`` is set
-  in both cases),
+  in both cases). A write that meets the reset may still take effect. For
+  example, a results write whose ``seq_clk`` side is done just before
+  ``seq_rst_n`` falls, about four ``cfg_clk`` cycles after the request, ends
+  with ``cfg_error`` and ``ERRORS[1]`` while the memory holds the new word,
 * the address is in the microcode while the sequencer runs,
 * the address is in the results memory and sequencer writes hold the access
   off for too long (see Results memory),
@@ -265,11 +268,16 @@ An access ends with ``cfg_error`` high, and with no effect, when:
   timed out is still outstanding (no ``ERRORS`` bit is set),
 * the access is in the ``pclk`` domain and no answer comes within 256
   ``cfg_clk`` cycles (``cfg_ack`` with the error is high after the 258th rising edge of
-  ``cfg_clk`` that samples the request). This is the only error after which the access may still
-  take effect: a timed-out write can still be done when ``pclk`` runs again.
-  The bridge keeps the request and its data until the late handshake ends or
-  ``pclk`` is reset, and refuses further ``pclk`` accesses until then.
-  Accesses to the other domains go on as normal.
+  ``cfg_clk`` that samples the request). An answer that reaches the port in
+  the cycle of the timeout is taken as a normal answer, without an error.
+  After a timeout the access may still take effect: a timed-out write can
+  still be done when ``pclk`` runs again. The bridge keeps the request and its
+  data until the late handshake ends or ``pclk`` is reset, and refuses
+  further ``pclk`` accesses until then. A ``cfg_clk`` reset also withdraws the
+  request. ``DOMAINS[2]`` then reads 0 if ``pclk`` had not raised its
+  acknowledge, and 1 until the acknowledge falls if it had, and a write that
+  ``pclk`` has already seen may still take effect once. Accesses to the other
+  domains go on as normal.
 
 Clock and test ports (west edge)
 --------------------------------
