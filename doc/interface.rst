@@ -46,11 +46,20 @@ edges after its clock runs. A domain reports that it is released one clock
 edge after its synchronizer releases; the report is cleared at once when the
 reset port falls.
 
-Another domain treats a domain as in reset while that domain's reset port,
-synchronized into its own clock, is low, or while that domain's release
-report, synchronized into its own clock, is low. So a reset that starts and
-ends while ``pclk`` is stopped still counts until ``pclk`` has run and
-applied it.
+Each domain sees the reset state of the two others through a view, a
+register in its own clock that reads 1 while the other domain is out of
+reset. In this document a domain is in reset, for another domain, while that
+domain's view of it is low. Every flop of the observing domain takes the view
+on the same edge. The view falls at most three edges of the observer's clock
+after the other domain's reset port falls, since the copies of the reset port
+and of the release report are cleared at once and pass two more flops. After
+the reset port has fallen, the view stays low until the observer has seen the
+release report low and then high again. So a reset pulse of any width, even
+one that starts and ends while ``pclk`` is stopped, never shows a domain as
+out of reset before it has been reset on its own clock and released. The
+view rises on about the fourth edge of the observer's clock after the release
+report rises. While the observer's own clock is stopped its views hold, so after a
+restart the observer can still act on the old value on its first two edges.
 
 PIPE ports (south edge, ``pclk``)
 ---------------------------------
@@ -246,22 +255,32 @@ taken, and a request that is high when the domain is released is served.
 clock edge. Likewise ``dll_rx_valid`` and ``dll_tx_ready`` fall as soon as
 ``pclk_rst_n`` falls, even with ``pclk`` stopped.
 
-An access ends with ``cfg_error`` high, and with no effect, when:
+An access ends with ``cfg_error`` high, and with no effect unless noted, when:
 
 * the address is not mapped, or a write goes to a read-only register,
 * the address is in a domain that is in reset (answered at once), or the
   domain enters reset while the access is in progress (``ERRORS[1]`` is set
-  in both cases),
+  in both cases). A write that meets the reset may still take effect. For
+  example, a results write whose ``seq_clk`` side is done just before
+  ``seq_rst_n`` falls, about four ``cfg_clk`` cycles after the request, ends
+  with ``cfg_error`` and ``ERRORS[1]`` while the memory holds the new word,
 * the address is in the microcode while the sequencer runs,
+* the address is in the results memory and sequencer writes hold the access
+  off for too long (see Results memory),
 * the address is in the ``pclk`` domain while an earlier ``pclk`` access that
   timed out is still outstanding (no ``ERRORS`` bit is set),
 * the access is in the ``pclk`` domain and no answer comes within 256
   ``cfg_clk`` cycles (``cfg_ack`` with the error is high after the 258th rising edge of
-  ``cfg_clk`` that samples the request). This is the only error after which the access may still
-  take effect: a timed-out write can still be done when ``pclk`` runs again.
-  The bridge keeps the request and its data until the late handshake ends or
-  ``pclk`` is reset, and refuses further ``pclk`` accesses until then.
-  Accesses to the other domains go on as normal.
+  ``cfg_clk`` that samples the request). An answer that reaches the port in
+  the cycle of the timeout is taken as a normal answer, without an error.
+  After a timeout the access may still take effect: a timed-out write can
+  still be done when ``pclk`` runs again. The bridge keeps the request and its
+  data until the late handshake ends or ``pclk`` is reset, and refuses
+  further ``pclk`` accesses until then. A ``cfg_clk`` reset also withdraws the
+  request. ``DOMAINS[2]`` then reads 0 if ``pclk`` had not raised its
+  acknowledge, and 1 until the acknowledge falls if it had, and a write that
+  ``pclk`` has already seen may still take effect once. Accesses to the other
+  domains go on as normal.
 
 Clock and test ports (west edge)
 --------------------------------
@@ -362,7 +381,7 @@ Port registers
      - ``DOMAINS``
      - RO
      - see fields
-     - [0] ``seq_clk`` domain out of reset, [1] ``pclk`` domain out of reset, [2] a timed-out ``pclk`` access is outstanding (it stays 1 through a ``cfg_clk`` reset until the synchronized ``pclk`` acknowledge is low)
+     - [0] ``seq_clk`` domain out of reset, [1] ``pclk`` domain out of reset, each as the ``cfg_clk`` domain's view shows it (see Clocks and resets), [2] a timed-out ``pclk`` access is outstanding (it stays 1 through a ``cfg_clk`` reset until the synchronized ``pclk`` acknowledge is low)
    * - ``0x003``
      - ``ERRORS``
      - W1C
@@ -524,9 +543,16 @@ Results memory
 port, kept through every reset. When a port access and a sequencer write
 meet in one ``seq_clk`` cycle, the sequencer goes first and the port access
 is done in the next cycle without a sequencer write, so a read of the same
-address returns the sequencer's data. Microcode that writes the results
-memory in every cycle holds the port access until it stops. Two port accesses never meet, since the port has one access
-outstanding.
+address returns the sequencer's data. A port access that sequencer writes
+have held off for 16 consecutive ``seq_clk`` cycles ends with ``cfg_error``
+and no effect, and sets no ``ERRORS`` bit. So microcode that writes the
+results memory in every cycle cannot hold the port, and a ``SEQ_CTRL`` write
+with ``RUN`` = 0 can still halt it. For example, with microcode word
+``0x50`` writing ``CMD_DATA`` ``0x1234`` (``RES_SOURCE`` 3) to results word
+``0x10`` and jumping to ``0x50``, and the sequencer started there, a read of
+``0x320`` ends with ``cfg_error``, a write of ``SEQ_CTRL`` with ``RUN`` = 0
+then halts the sequencer, and a read of ``0x310`` returns ``0x1234``. Two
+port accesses never meet, since the port has one access outstanding.
 
 Microcode
 ~~~~~~~~~
@@ -956,5 +982,8 @@ Resets of one domain
      - Every lane sends electrical idle, status, history and counters clear, the deskew restarts unaligned, ``dll_rx_valid`` and ``dll_tx_ready`` go low, ``pipe_rate``, ``dll_link_up`` and ``dll_link_rate`` go to 0, all lanes become active and ``SKP_INTERVAL`` returns to 370. A command in progress is dropped and busy clears. Register accesses to ``pclk`` addresses get an error until the domain is released.
    * - ``cfg_rst_n``
      - The register port and ``SCRATCH`` and ``ERRORS`` reset, and an access in progress is lost (a write in flight takes effect at most once). The sequencer and the lanes go on.
+
+The other domains take each reset, and its release, through their views of
+the reset domain (see Clocks and resets).
 
 The microcode and results memories keep their contents through every reset.
