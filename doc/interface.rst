@@ -51,15 +51,18 @@ register in its own clock that reads 1 while the other domain is out of
 reset. In this document a domain is in reset, for another domain, while that
 domain's view of it is low. Every flop of the observing domain takes the view
 on the same edge. The view falls at most three edges of the observer's clock
-after the other domain's reset port falls, since the copies of the reset port
-and of the release report are cleared at once and pass two more flops. After
-the reset port has fallen, the view stays low until the observer has seen the
-release report low and then high again. So a reset pulse of any width, even
-one that starts and ends while ``pclk`` is stopped, never shows a domain as
-out of reset before it has been reset on its own clock and released. The
-view rises on about the fourth edge of the observer's clock after the release
-report rises. While the observer's own clock is stopped its views hold, so after a
-restart the observer can still act on the old value on its first two edges.
+after the other domain's reset port falls, since the copy of the reset port
+is cleared at once and passes two more flops. After the reset port has
+fallen, the view stays low for at least six edges of the observer's clock and
+until the observer's copy of the release report reads 1. The release report
+falls with the reset port and reaches that copy within 2.2 ns and two edges,
+so a reset pulse of any width, even one that starts and ends while ``pclk`` is
+stopped, never shows a domain as out of reset before it has been reset on its
+own clock and released. The view rises on the eighth edge of the observer's
+clock after the reset port rises, or on the fourth after the release report
+rises, whichever is later. While the observer's own clock is stopped its
+views hold, so after a restart the observer can still act on the old value on
+its first two edges.
 
 PIPE ports (south edge, ``pclk``)
 ---------------------------------

@@ -342,8 +342,8 @@ training timers must not.
    * - Register access, ``cfg_clk`` to ``seq_clk`` and ``pclk``
      - Four-phase request and acknowledge, address and data held
    * - Reset state, each domain to the two others
-     - Reset port and release report of each domain, each into a two-flop
-       synchronizer that it clears at once, combined and registered in two
+     - Reset port of each domain into a six-flop reset synchronizer, release
+       report into a two-flop synchronizer, combined and registered in two
        flops of the observer's clock
 
 Four-phase level handshakes
@@ -373,11 +373,10 @@ does. The rules behind it are these:
   falls and is set one clock edge after the synchronizer releases, so it only
   rises after the domain's flops have been reset on a running clock.
 * Another domain sees a domain through a view in its own clock. The view
-  copies the reset port and the release report, each into two flops that
-  the signal clears at once, and keeps a flag that the reset port clears at
-  once and that sets when the release report copy reads 0. The AND of the
-  three passes two flops without reset, whose output is the view. No domain
-  relies on another domain's synchronizer alone.
+  copies the reset port into a six-flop reset synchronizer, which the port
+  clears at once, and the release report into a two-flop synchronizer. The
+  AND of the two copies passes two flops without reset, whose output is the
+  view. No domain relies on another domain's synchronizer alone.
 * ``dll_rx_valid``, ``dll_tx_ready`` and ``cfg_ack`` are also forced low by
   their domain's synchronizer output as soon as it asserts. A synchronously
   reset flop keeps its last value while its clock is stopped, and the DLL
@@ -405,18 +404,23 @@ it into their next state could split: the register port could end in an
 unused state code, or the command stage could load a rate on some bits and
 not on others. The first of the two output flops can go metastable when a
 copy clears between edges, so the view falls at most about three observer
-cycles after the reset port falls. It rises about four observer cycles after
-the release report rises.
+cycles after the reset port falls. It rises on the eighth observer edge after
+the reset port rises, or on the fourth after the release report rises,
+whichever is later.
 
-The flag covers a short pulse. The reset port and the release report reach
-the observer by different paths, so after a pulse of 50 ps with ``pclk``
-stopped, the copy of the port can release before the copy of the report has
-fallen, and the view would then read 1 for a cycle although ``pclk`` has not
-been reset yet. With the flag the view waits until the report has been seen
-low and high again. The report copy is cleared at once, not only sampled,
-because the observer's own clock can be stopped for the whole reset and
-release of the other domain (``pclk`` observing a ``seq_clk`` reset during a
-rate change), and a sampled copy would then never read 0.
+The six stages of the reset copy cover a short pulse. The reset port and
+the release report reach the observer by different paths, so after a pulse
+of 50 ps with ``pclk`` stopped, a two-flop copy of the port could release
+before the copy of the report has fallen, and the view would then read 1
+for a cycle although ``pclk`` has not been reset yet. The report falls at the
+observer's synchronizer at most 2.2 ns after the port: 1.0 ns from the port
+to the ``pclk`` reset synchronizer and 1.2 ns from the release report to the
+observer, both under the crossing bounds of the constraints. That is at most
+three edges of the fastest observer clock (``pclk``), and the report
+synchronizer adds two more, while the reset copy needs six edges to release.
+When the observer's own clock is stopped through the whole reset and release
+of the other domain, the reset copy still holds the reset, and once the
+clock runs again the report copy reads the report as it then is.
 
 The pclk access timeout
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -821,8 +825,8 @@ because the launch edge comes at least three periods of the controller's
 clock after its synchronizer takes the fall.
 
 The controllers' flops run on the functional clock and are not on a
-chain. The reset synchronizers, release reports and the views' flags are not
-on a chain either, since ASAP7 has no scan flop with an asynchronous clear.
+chain. The reset synchronizers and release reports are not on a chain
+either, since ASAP7 has no scan flop with an asynchronous clear.
 Crossings are not captured at speed, but they keep their ``set_max_delay``
 bounds in capture, since a false path or a clock group would remove them.
 
