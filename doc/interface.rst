@@ -747,7 +747,7 @@ status.
      - Send a control SKP ordered set carrying ``CMD_DATA`` as its margin payload in place of the next scheduled SKP, without restarting the SKP count. Dropped on a lane that sends electrical idle.
    * - 8
      - ``LANE_ENABLE``
-     - The active lanes of the ``pclk`` domain become ``CMD_LANES`` (a value, not a selection)
+     - The active lanes of the ``pclk`` domain become ``CMD_LANES`` (a value, not a selection). Adding a lane restarts deskew alignment. With no lane, the word read in the cycle before the command takes effect is still delivered, with every lane zero, and after it nothing is read or delivered. The deskew keeps its aligned or unaligned state, without a realign event, until a command adds lanes.
    * - 9 to 15
      - none
      - No effect, acknowledged as usual
@@ -894,23 +894,55 @@ buffer entry is 46 bits:
    * - 45:42
      - Even parity of data bytes 0 to 3
 
-The read controller starts unaligned. When every active lane has written a
-marker, it aligns each lane's read pointer to that lane's newest marker and
-becomes aligned. While aligned it reads one word from every active lane in
-each cycle in which every active lane has a word, and delivers them as one
+The read controller starts unaligned, and it restarts unaligned after a
+realign event or a ``LANE_ENABLE`` command that adds a lane. While unaligned,
+each lane's read pointer stands on the newest marker that the lane has written
+since the restart. The controller aligns in the first cycle in which every
+active lane holds such a marker and no active lane has written a marker in the
+last 12 cycles. It then reads every active lane from its newest marker and
+becomes aligned. Counted at the PIPE pins, the first word of an alignment is
+on the DLL pins in cycle ``T+18`` or later, where ``T`` is the last cycle in
+which an active lane took a marker. The quiet window is needed because the
+markers of one stream position are written up to 11 cycles apart across the
+lanes, while one lane can write two markers only 4 words apart (a SKP ordered
+set one block before an SDS, or two EIEOS in a row at 32 GT/s). After 12 quiet
+cycles every lane stands on the same marker. For
+example, at 32 GT/s with lanes 8 to 15 six words behind lanes 0 to 7, TS2
+blocks, a SKP ordered set, one TS2 block, an SDS and data blocks are delivered
+from the SDS on. TS1 blocks, two EIEOS in a row, four TS1 blocks, an SDS and
+data blocks are delivered from the second EIEOS on. Neither stream causes a
+realign event.
+
+While aligned, the controller reads one word from every active lane in each
+cycle in which every active lane has a word, and delivers them as one
 ``dll_rx_*`` word. If the words read together do not agree on the marker bit,
-or a lane's buffer overflows, it counts a realign event and starts again
-unaligned, and then waits for a new marker on every active lane. Words read
-while unaligned, and a word whose markers disagree, are not delivered. A
-``LANE_ENABLE`` command that adds a lane also restarts alignment, without
-counting a realign event. One that only removes lanes leaves the others
-aligned. ``dll_rx_start_block`` and ``dll_rx_block_type`` are the OR of the
-active lanes' bits, the ordered-set code is stored in every word of its block,
-and parity is checked on delivered words.
+or a lane's buffer overflows, it counts a realign event and restarts. Words
+read while unaligned, and a word whose markers disagree, are not delivered.
+``dll_rx_start_block`` and ``dll_rx_block_type`` are the OR of the active
+lanes' bits, the ordered-set code is stored in every word of its block, and
+parity is checked on delivered words.
+
+A ``LANE_ENABLE`` that adds a lane restarts alignment without counting a
+realign event, whether the controller was aligned or not. Every held marker is
+forgotten, on the lanes that stay active as well, and so is a marker written
+in the first cycle with the new lane set. Nothing is delivered until the rule
+above is met again with later markers, and the word read in the cycle before
+the new lane set takes effect is not delivered. A ``LANE_ENABLE`` that only
+removes lanes does not restart. The word read in the cycle before it takes
+effect is delivered with the removed lanes reading zero, and the remaining
+lanes keep their alignment or their held markers.
 
 Data on the PIPE pins of the last-arriving lane in cycle ``t`` is on the DLL
-pins in cycle ``t+6``. No word is dropped or held back while the lanes stay
-aligned, so the block delivers 512 bits per word of the last-arriving lane.
+pins in cycle ``t+6`` while the deskew stays aligned with the same active
+lanes. No word is dropped or held back while the lanes stay aligned, so the
+block delivers 512 bits per word of the last-arriving lane. The words held
+back during the quiet window are delivered in order, so the first words after
+an alignment arrive 12 or more cycles late. The lead shrinks with each
+data-valid gap and SKP ordered set of the last-arriving lane until its buffer
+runs empty. After a ``LANE_ENABLE`` that removes lanes, the
+remaining lanes' buffered words, also those from a marker written before the
+command, are delivered in order, so the latency stays above ``t+6`` until the
+gaps of the new last-arriving lane have absorbed their lead.
 
 Transmit path
 -------------

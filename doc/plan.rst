@@ -126,13 +126,37 @@ Deskew and its read controller
 
 Each lane writes into its buffer and keeps its write pointer and the
 position of its newest marker (the first word of an EIEOS or SDS block, or the
-first word after a SKP ordered set). The read controller sits in the middle of
-the lane row. It aligns each read pointer to its lane's newest marker once
-all active lanes have one, then reads one word from each lane in each cycle
-in which all active lanes have a word. A marker disagreement or an overflow
-sends it back to the unaligned state. Because SKP words are not written, the
-variable SKP length that each PHY elastic buffer produces is absorbed without
-any extra logic.
+first word after a SKP ordered set). While the deskew is unaligned, the read
+pointer stands on that marker, so the aligning read needs no address mux. The
+read controller sits in the middle of the lane row. It aligns once all active
+lanes hold a marker and none has written one for 12 cycles, then reads one
+word from each lane in each cycle in which all active lanes have a word. A
+marker disagreement or an overflow sends it back to the unaligned state.
+Because SKP words are not written, the variable SKP length that each PHY
+elastic buffer produces is absorbed without any extra logic.
+
+The quiet window is what puts every lane on the same marker. The markers of
+one stream position are written up to 11 cycles apart (skew, SKP variation and
+a data-valid gap, see Deskew depth), but one lane can write its next marker
+only 4 words later. At 32 GT/s with lanes 8 to 15 six words late, a SKP
+ordered set one block before an SDS gives exactly that case. Lanes 0 to 7
+write the SDS before lanes 8 to 15 write the marker after the SKP, and
+aligning as soon as every lane holds a marker would pair the two. Each lane
+reports its marker writes on a wire of its own, and the controller reloads a
+4-bit counter with 12 on a write from any active lane. The counter is a
+register, so the broadcast read enable gains only one AND input. The price is
+latency. The words of the last-arriving lane written during the window are
+delivered in order after the aligning read, so the first words come at least
+12 cycles late, and the lead is absorbed by that lane's data-valid gaps and SKP
+ordered sets.
+
+A ``LANE_ENABLE`` that adds a lane restarts the controller. The added lane's
+buffer has run on while its pointers were ignored, and the other lanes may
+hold markers from before the command, so the controller compares the active
+lanes with their value of the previous cycle. On a new lane it clears
+aligned, drops the word read in the previous cycle and tells every lane to
+forget its held marker. A command that only removes lanes needs none of
+this.
 
 Transmit input and the shared block counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -473,12 +497,14 @@ caught up. We count in words of 1 ns at 32 GT/s, the worst rate.
      - 4
    * - Data-valid gaps, one cycle in 65 at each lane's phase
      - 1
+   * - Quiet window before the aligning read, no marker written for 12 cycles
+     - 12
    * - Pipeline, written at edge 4 and read from edge 5
      - 2
    * - Total
-     - 13
+     - 25
 
-The 32 entries of ``fakeregfile_32x46`` leave 19 words of margin. No memory
+The 32 entries of ``fakeregfile_32x46`` leave 7 words of margin. No memory
 of the platform is shallower.
 
 Core size and history depth

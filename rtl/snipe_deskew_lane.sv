@@ -1,10 +1,11 @@
 // Deskew buffer of one lane: write side, pointers and its fakeregfile_32x46.
 // Words are issued to the write register on one edge and written on the next, and the
 // write pointer seen by the read controller moves with the write. While the controller
-// is unaligned the read pointer stands on the newest marker, or follows the write
-// pointer if no marker is held, so an aligning read needs no address mux. A dropped
-// write holds the overflow flag until the next marker, so it can not slip past an
-// alignment made in the same cycle.
+// is unaligned the read pointer stands on the newest marker held, or follows the write
+// pointer if none is held, so an aligning read needs no address mux. The held marker is
+// forgotten whenever the controller is aligned or restarts. A dropped write holds the
+// overflow flag until the next marker, so it can not slip past an alignment made in the
+// same cycle.
 module snipe_deskew_lane (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,10 +15,12 @@ module snipe_deskew_lane (
   input  logic [45:0] write_word,
 
   input  logic        aligned,
+  input  logic        restart,
   input  logic        read,
 
   output logic        has_word,
   output logic        marker_seen,
+  output logic        marker_written,
   output logic        overflow,
   output logic [45:0] read_word
 );
@@ -32,7 +35,6 @@ module snipe_deskew_lane (
   logic [5:0]  issue_pointer_q;
   logic [5:0]  write_pointer_q;
   logic [5:0]  read_pointer_q;
-  logic        marker_written;
   logic        write_clock;
 
   // A lane holds at most 32 unread words
@@ -77,7 +79,7 @@ module snipe_deskew_lane (
       else if (!aligned && !marker_seen)
         read_pointer_q <= write_pointer_q;
 
-      if (aligned || (drop && !read))
+      if (aligned || restart || (drop && !read))
         marker_seen <= 1'b0;
       else if (marker_written)
         marker_seen <= 1'b1;

@@ -162,7 +162,9 @@ module snipe_pclk_core #(
   logic          read;
   logic [15:0]   has_word;
   logic [15:0]   marker_seen;
+  logic [15:0]   marker_written;
   logic [15:0]   overflow;
+  logic          restart;
   logic [735:0]  read_words;
   logic [15:0]   read_marker;
 
@@ -214,9 +216,11 @@ module snipe_pclk_core #(
       .write_request(write_request[i]),
       .write_word(write_word[46*i +: 46]),
       .aligned(deskew_aligned),
+      .restart,
       .read,
       .has_word(has_word[i]),
       .marker_seen(marker_seen[i]),
+      .marker_written(marker_written[i]),
       .overflow(overflow[i]),
       .read_word(read_words[46*i +: 46])
     );
@@ -236,10 +240,12 @@ module snipe_pclk_core #(
     .active(active_lanes),
     .has_word,
     .marker_seen,
+    .marker_written,
     .overflow,
     .read_marker,
     .read,
     .aligned(deskew_aligned),
+    .restart,
     .deliver,
     .deliver_valid,
     .realign
