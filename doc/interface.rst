@@ -943,22 +943,26 @@ buffer entry is 46 bits:
 
 The read controller starts unaligned, and it restarts unaligned after a
 realign event or a ``LANE_ENABLE`` command that adds a lane. While unaligned,
-each lane's read pointer stands on the newest marker that the lane has written
-since the restart. The controller aligns in the first cycle in which every
-active lane holds such a marker and no active lane has written a marker in the
-last 12 cycles. It then reads every active lane from its newest marker and
-becomes aligned. Counted at the PIPE pins, the first word of an alignment is
-on the DLL pins in cycle ``T+18`` or later, where ``T`` is the last cycle in
-which an active lane took a marker. The quiet window is needed because the
-markers of one stream position are written up to 11 cycles apart across the
-lanes, while one lane can write two markers only 4 words apart (a SKP ordered
-set one block before an SDS, or two EIEOS in a row at 32 GT/s). After 12 quiet
-cycles every lane stands on the same marker. For
-example, at 32 GT/s with lanes 8 to 15 six words behind lanes 0 to 7, TS2
-blocks, a SKP ordered set, one TS2 block, an SDS and data blocks are delivered
-from the SDS on. TS1 blocks, two EIEOS in a row, four TS1 blocks, an SDS and
-data blocks are delivered from the second EIEOS on. Neither stream causes a
-realign event.
+it opens a window with the first marker that an active lane writes after 12
+cycles in which no active lane has written one. That count starts again at
+reset and at a ``LANE_ENABLE`` that adds a lane. Each lane takes the first
+marker that it writes in the cycle that opens the window or in the 11 cycles
+after it, and its read pointer stands on that marker. In the first cycle in
+which every active lane holds a marker, the controller reads every active
+lane from it and becomes aligned. If some active lane still holds none 12
+cycles after the window opened, the held markers are dropped and the
+controller waits for the next marker after 12 quiet cycles.
+
+The copies of one marker are written at most 11 cycles apart across the lanes
+(6 words of skew, 4 words of SKP length and one data-valid gap), while one
+lane can write two markers only 4 words apart (a SKP ordered set one block
+before an SDS, or two EIEOS in a row at 32 GT/s). After 12 quiet cycles the
+window opens on the earliest copy of a marker, so every lane takes the same
+one. For example, at 32 GT/s with lanes 8 to 15 six words behind lanes 0 to 7,
+TS2 blocks, a SKP ordered set, one TS2 block, an SDS and data blocks are
+delivered from the TS2 block after the SKP on. TS1 blocks, two EIEOS in a
+row, TS1 blocks, an SDS and data blocks are delivered from the first EIEOS
+on. Neither stream causes a realign event.
 
 While aligned, the controller reads one word from every active lane in each
 cycle in which every active lane has a word, and delivers them as one
@@ -981,12 +985,9 @@ lanes keep their alignment or their held markers.
 
 Data on the PIPE pins of the last-arriving lane in cycle ``t`` is on the DLL
 pins in cycle ``t+6`` while the deskew stays aligned with the same active
-lanes. No word is dropped or held back while the lanes stay aligned, so the
-block delivers 512 bits per word of the last-arriving lane. The words held
-back during the quiet window are delivered in order, so the first words after
-an alignment arrive 12 or more cycles late. The lead shrinks with each
-data-valid gap and SKP ordered set of the last-arriving lane until its buffer
-runs empty. After a ``LANE_ENABLE`` that removes lanes, the
+lanes, from the first word after an alignment on. No word is dropped or held
+back while the lanes stay aligned, so the block delivers 512 bits per word of
+the last-arriving lane. After a ``LANE_ENABLE`` that removes lanes, the
 remaining lanes' buffered words, also those from a marker written before the
 command, are delivered in order, so the latency stays above ``t+6`` until the
 gaps of the new last-arriving lane have absorbed their lead.

@@ -125,30 +125,31 @@ Deskew and its read controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each lane writes into its buffer and keeps its write pointer and the
-position of its newest marker (the first word of an EIEOS or SDS block, or the
-first word after a SKP ordered set). While the deskew is unaligned, the read
+position of one marker (the first word of an EIEOS or SDS block, or the first
+word after a SKP ordered set). While the deskew is unaligned, the read
 pointer stands on that marker, so the aligning read needs no address mux. The
 read controller sits in the middle of the lane row. It aligns once all active
-lanes hold a marker and none has written one for 12 cycles, then reads one
-word from each lane in each cycle in which all active lanes have a word. A
-marker disagreement or an overflow sends it back to the unaligned state.
-Because SKP words are not written, the variable SKP length that each PHY
-elastic buffer produces is absorbed without any extra logic.
+lanes hold a marker, then reads one word from each lane in each cycle in
+which all active lanes have a word. A marker disagreement or an overflow
+sends it back to the unaligned state. Because SKP words are not written, the
+variable SKP length that each PHY elastic buffer produces is absorbed without
+any extra logic.
 
-The quiet window is what puts every lane on the same marker. The markers of
-one stream position are written up to 11 cycles apart (skew, SKP variation and
-a data-valid gap, see Deskew depth), but one lane can write its next marker
-only 4 words later. At 32 GT/s with lanes 8 to 15 six words late, a SKP
-ordered set one block before an SDS gives exactly that case. Lanes 0 to 7
-write the SDS before lanes 8 to 15 write the marker after the SKP, and
-aligning as soon as every lane holds a marker would pair the two. Each lane
-reports its marker writes on a wire of its own, and the controller reloads a
-4-bit counter with 12 on a write from any active lane. The counter is a
-register, so the broadcast read enable gains only one AND input. The price is
-latency. The words of the last-arriving lane written during the window are
-delivered in order after the aligning read, so the first words come at least
-12 cycles late, and the lead is absorbed by that lane's data-valid gaps and SKP
-ordered sets.
+Which marker a lane holds is decided by a window. The copies of one marker are
+written up to 11 cycles apart across the lanes (skew, SKP variation and a
+data-valid gap, see Deskew depth), but one lane can write its next marker only
+4 words later. At 32 GT/s with lanes 8 to 15 six words late, a SKP ordered
+set one block before an SDS gives exactly that case: lanes 0 to 7 write the
+SDS before lanes 8 to 15 write the marker after the SKP, so a lane's newest
+marker is not a safe choice. Each lane reports its marker writes on a wire of
+its own. The controller counts cycles without a marker write on an active
+lane, and the first marker after 12 such cycles opens a window of 12 cycles.
+That marker is the earliest copy of its stream position, and every other copy
+comes inside the window, so each lane takes the first marker it writes there.
+The controller broadcasts the window as a registered accept bit, and a window
+that has not filled is dropped. The aligning read comes in the cycle after
+the last lane has taken its marker, so the last-arriving lane holds no
+backlog and the latency of the aligned stream is the usual t+6.
 
 A ``LANE_ENABLE`` that adds a lane restarts the controller. The added lane's
 buffer has run on while its pointers were ignored, and the other lanes may
@@ -531,14 +532,12 @@ caught up. We count in words of 1 ns at 32 GT/s, the worst rate.
      - 4
    * - Data-valid gaps, one cycle in 65 at each lane's phase
      - 1
-   * - Quiet window before the aligning read, no marker written for 12 cycles
-     - 12
    * - Pipeline, written at edge 4 and read from edge 5
      - 2
    * - Total
-     - 25
+     - 13
 
-The 32 entries of ``fakeregfile_32x46`` leave 7 words of margin. No memory
+The 32 entries of ``fakeregfile_32x46`` leave 19 words of margin. No memory
 of the platform is shallower.
 
 Core size and history depth

@@ -1,11 +1,12 @@
 // Deskew read controller.
-// Unaligned, it waits until every active lane holds a marker and no active lane has
-// written one for 12 cycles, and then reads all lanes at their newest marker, which
-// makes it aligned. Aligned, it reads every lane in each cycle in which every active
-// lane has a word. Words read together must agree on the marker bit, and a mismatch or
-// a lane overflow counts a realign event and starts it again unaligned. A lane added to
-// the active set restarts it unaligned without the event, and the word then in flight
-// is not delivered.
+// Unaligned, it opens a window with the first marker written after 12 cycles without one,
+// and each lane takes the first marker it writes in the window. When every active lane
+// holds one it reads all lanes at their markers, which makes it aligned; a window that
+// has not filled 12 cycles after it opened is dropped. Aligned, it reads every lane in
+// each cycle in which every active lane has a word. Words read together must agree on the
+// marker bit, and a mismatch or a lane overflow counts a realign event and starts it
+// again unaligned. A lane added to the active set restarts it unaligned without the
+// event, and the word then in flight is not delivered.
 module snipe_deskew_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,52 +21,73 @@ module snipe_deskew_ctrl (
   output logic        read,
   output logic        aligned,
   output logic        restart,
+  output logic        accept,
   output logic        deliver,
   output logic        deliver_valid,
   output logic        realign
 );
 
-  // The markers of one stream position are written up to 11 cycles apart across the
-  // lanes, while one lane can write two markers only 4 words apart. After 12 cycles
-  // without a marker write, every lane's newest marker is the same position.
+  // The copies of one marker are written at most 11 cycles apart across the lanes,
+  // while one lane can write two markers only 4 words apart. A window opened after 12
+  // quiet cycles starts at the earliest copy of a marker, whose other copies all come
+  // within the next 11 cycles, and each lane's first marker in it is that same marker.
   localparam logic [3:0] QUIET_CYCLES = 4'd12;
+  localparam logic [3:0] WINDOW_CYCLES = 4'd11;
 
   logic        any_active;
   logic        every_word;
   logic        every_marker;
+  logic        any_marker;
   logic        quiet;
+  logic        lane_added;
+  logic        window_expired;
   logic        markers_agree;
   logic        read_pending_q;
+  logic        window_q;
   logic [3:0]  quiet_count_q;
+  logic [3:0]  window_count_q;
   logic [15:0] active_q;
 
   assign any_active = (active != 16'h0000);
   assign every_word = any_active && ((has_word | ~active) == 16'hFFFF);
   assign every_marker = any_active && ((marker_seen | ~active) == 16'hFFFF);
+  assign any_marker = ((marker_written & active) != 16'h0000);
 
-  // Quiet window after the newest marker write
+  // Marker window
+  assign quiet = (quiet_count_q == QUIET_CYCLES);
+  assign accept = quiet | window_q;
+  assign window_expired = window_q && (window_count_q == 4'd0) && !every_marker;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n || lane_added || any_marker)
       quiet_count_q <= 4'd0;
-    else if ((marker_written & active) != 16'h0000)
-      quiet_count_q <= QUIET_CYCLES;
-    else if (quiet_count_q != 4'd0)
-      quiet_count_q <= quiet_count_q - 4'd1;
+    else if (!quiet)
+      quiet_count_q <= quiet_count_q + 4'd1;
   end
 
-  assign quiet = (quiet_count_q == 4'd0);
+  always_ff @(posedge clk) begin
+    if (!rst_n || lane_added || aligned || read || window_expired) begin
+      window_q <= 1'b0;
+      window_count_q <= WINDOW_CYCLES;
+    end else if (window_q) begin
+      window_count_q <= window_count_q - 4'd1;
+    end else if (quiet && any_marker) begin
+      window_q <= 1'b1;
+    end
+  end
 
   // Broadcast read enable, one cycle from the lane flags to the macro pins
-  assign read = aligned ? every_word : (every_marker & quiet);
+  assign read = aligned ? every_word : every_marker;
 
-  // A lane added to the active set
-  assign restart = ((active & ~active_q) != 16'h0000);
+  // Held markers are dropped on an added lane and on an expired window
+  assign lane_added = ((active & ~active_q) != 16'h0000);
+  assign restart = lane_added | window_expired;
 
   // Check of the words read in the previous cycle
-  assign deliver = read_pending_q & aligned & ~restart;
+  assign deliver = read_pending_q & aligned & ~lane_added;
   assign markers_agree = ((read_marker & active) == 16'h0000) || ((read_marker & active) == active);
   assign deliver_valid = deliver & markers_agree;
-  assign realign = aligned && !restart && ((deliver && !markers_agree) || ((overflow & active) != 16'h0000));
+  assign realign = aligned && !lane_added && ((deliver && !markers_agree) || ((overflow & active) != 16'h0000));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -75,7 +97,7 @@ module snipe_deskew_ctrl (
     end else begin
       read_pending_q <= read;
       active_q <= active;
-      if (restart)
+      if (lane_added)
         aligned <= 1'b0;
       else if (aligned)
         aligned <= !realign;

@@ -1,11 +1,11 @@
 // Deskew buffer of one lane: write side, pointers and its fakeregfile_32x46.
 // Words are issued to the write register on one edge and written on the next, and the
 // write pointer seen by the read controller moves with the write. While the controller
-// is unaligned the read pointer stands on the newest marker held, or follows the write
-// pointer if none is held, so an aligning read needs no address mux. The held marker is
-// forgotten whenever the controller is aligned or restarts. A dropped write holds the
-// overflow flag until the next marker, so it can not slip past an alignment made in the
-// same cycle.
+// is unaligned the lane takes the first marker it writes while accept is high, and the
+// read pointer stands on it, or follows the write pointer if none is held, so an aligning
+// read needs no address mux. The held marker is forgotten whenever the controller is
+// aligned or restarts. A dropped write holds the overflow flag until the next marker
+// taken, so it can not slip past an alignment made in the same cycle.
 module snipe_deskew_lane (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,6 +16,7 @@ module snipe_deskew_lane (
 
   input  logic        aligned,
   input  logic        restart,
+  input  logic        accept,
   input  logic        read,
 
   output logic        has_word,
@@ -36,6 +37,7 @@ module snipe_deskew_lane (
   logic [5:0]  write_pointer_q;
   logic [5:0]  read_pointer_q;
   logic        write_clock;
+  logic        take_marker;
 
   // A lane holds at most 32 unread words
   assign full = (issue_pointer_q[4:0] == read_pointer_q[4:0]) && (issue_pointer_q[5] != read_pointer_q[5]);
@@ -62,6 +64,7 @@ module snipe_deskew_lane (
 
   // Pointers seen by the read controller
   assign marker_written = write_enable_q & write_data_q[MARKER_BIT];
+  assign take_marker = marker_written & accept & ~marker_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -74,19 +77,19 @@ module snipe_deskew_lane (
 
       if (read)
         read_pointer_q <= read_pointer_q + 6'd1;
-      else if (!aligned && marker_written)
+      else if (!aligned && take_marker)
         read_pointer_q <= write_address_q;
       else if (!aligned && !marker_seen)
         read_pointer_q <= write_pointer_q;
 
       if (aligned || restart || (drop && !read))
         marker_seen <= 1'b0;
-      else if (marker_written)
+      else if (take_marker)
         marker_seen <= 1'b1;
 
       if (drop)
         overflow <= 1'b1;
-      else if (!aligned && marker_written)
+      else if (!aligned && take_marker)
         overflow <= 1'b0;
     end
   end

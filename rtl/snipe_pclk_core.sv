@@ -165,6 +165,7 @@ module snipe_pclk_core #(
   logic [15:0]   marker_written;
   logic [15:0]   overflow;
   logic          restart;
+  logic          accept;
   logic [735:0]  read_words;
   logic [15:0]   read_marker;
 
@@ -218,6 +219,7 @@ module snipe_pclk_core #(
       .write_word(write_word[46*i +: 46]),
       .aligned(deskew_aligned),
       .restart,
+      .accept,
       .read,
       .has_word(has_word[i]),
       .marker_seen(marker_seen[i]),
@@ -247,6 +249,7 @@ module snipe_pclk_core #(
     .read,
     .aligned(deskew_aligned),
     .restart,
+    .accept,
     .deliver,
     .deliver_valid,
     .realign
