@@ -224,7 +224,7 @@ ir-estimate: $(BUILD)/5_place.odb
 # The command's own run, then the project's checks. Every check runs, and the
 # target fails at the end if any of them failed. A new script under scripts/
 # joins by its name in OWN_SCRIPTS (run from the checkout, nonzero on failure).
-OWN_SCRIPTS := reset_xcheck clock_pulses clock_report
+OWN_SCRIPTS := reset_xcheck reset_views clock_pulses clock_report
 OWN_CHECKS := $(OWN_SCRIPTS:%=script-%) floorplan-placed floorplan-routed scan-shift slvt-share
 # `make release` is the same chain with the release bars (`signoff run
 # --release`): nothing may be open, and the run's figures must lie within 2%
@@ -317,7 +317,7 @@ ci:
 	$(SIGNOFF) -j 8 --only lock,design,bench,coverage,mutants --out $(CI_DIR)/rtl \
 	  > $(CI_DIR)/rtl.log 2>&1 & rtl=$$!; \
 	status=0; \
-	{ scripts/reset_xcheck && scripts/clock_pulses && $(MAKE) --no-print-directory global-place \
+	{ scripts/reset_xcheck && scripts/reset_views && scripts/clock_pulses && $(MAKE) --no-print-directory global-place \
 	  && $(SIGNOFF) -j 8 --early $(BUILD)/5_1_global.odb --out $(CI_DIR)/early \
 	  && $(MAKE) --no-print-directory check-floorplan PLACED_DB=$(BUILD)/5_1_global.odb; } || status=1; \
 	wait $$rtl || { echo "ci: sign-off RTL groups failed"; status=1; }; \
@@ -330,6 +330,8 @@ clean:
 # The project's short RTL checks
 reset-xcheck:
 	scripts/reset_xcheck
+reset-views:
+	scripts/reset_views
 clock-pulses:
 	scripts/clock_pulses
-.PHONY: reset-xcheck clock-pulses own-checks-demo check-abstract check-abstract-demo check-handoff-sdc check-handoff-sdc-demo compare-models compare-models-demo floorplan-image floorplan-image-demo
+.PHONY: reset-xcheck reset-views clock-pulses own-checks-demo check-abstract check-abstract-demo check-handoff-sdc check-handoff-sdc-demo compare-models compare-models-demo floorplan-image floorplan-image-demo

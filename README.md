@@ -98,7 +98,7 @@ the machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, side by side with the reset X check, the clock-pulse check, the flow through global placement, the early sign-off run on the placed database and the floorplan and scan check (`.ci/run` calls it) |
+| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks, side by side with the reset X check, the reset view check, the clock-pulse check, the flow through global placement, the early sign-off run on the placed database and the floorplan and scan check (`.ci/run` calls it) |
 | `make` | Synthesis, floorplan, power grid, scan, placement and the floorplan check |
 | `make cts`, `make global-route`, `make route`, `make eco`, `make final` | Clock tree and global route (each with a shift-mode hold session), detailed routing, the ECO on the routed database (threshold swaps for setup and slow edges, nothing moves), fill, the GDS and the final report |
 | `make views` | Hand-off views from the final database: GDS, LEF, netlist, SPEF, and for each mode at SS and FF a stand-alone SDC and two timing models, one for setup and an early one for hold (`doc/integration.rst`) |
@@ -110,7 +110,7 @@ the machine's `signoff` command, which is the project's sign-off.
 | `make check-handoff-sdc`, `make compare-models`, `make check-abstract` | Checks of the hand-off views in `build/views/`: the stand-alone SDC read with the hand-off netlist and SPEF against the flow's timing (within 1 ps), the timing models arc by arc against the flat timing (none more than 1 ps optimistic), and the LEF against the interface specification and floorplan |
 | `make floorplan-image` | The floorplan picture above, from the final database |
 | `make check-floorplan-demo`, `make clock-report-demo`, `make own-checks-demo`, `make check-handoff-sdc-demo`, `make compare-models-demo`, `make check-abstract-demo`, `make floorplan-image-demo` | Each of the project's checks run once on a broken input (`tests/cases/`); each target passes only if the check fails there |
-| `make reset-xcheck`, `make clock-pulses` | The four-state reset check and the clock-controller pulse check |
+| `make reset-xcheck`, `make reset-views`, `make clock-pulses` | The four-state reset check, the reset view check (the `pclk` reset seen from `seq_clk` under 50 ps reset pulses with `pclk` stopped) and the clock-controller pulse check |
 
 Each stage saves a database under `build/flow/` and reruns only when the
 content of its inputs changes.
