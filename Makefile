@@ -334,4 +334,18 @@ reset-views:
 	scripts/reset_views
 clock-pulses:
 	scripts/clock_pulses
-.PHONY: reset-xcheck reset-views clock-pulses own-checks-demo check-abstract check-abstract-demo check-handoff-sdc check-handoff-sdc-demo compare-models compare-models-demo floorplan-image floorplan-image-demo
+
+# The reset view check must fail on a view whose ready follows the other
+# reset port without the observer's clock (tests/cases/reset_view_unsynchronized.sv
+# in place of rtl/snipe_reset_view.sv); this target passes only if it does.
+RESET_VIEWS_DEMO := build/checks/reset_views_demo
+reset-views-demo:
+	rm -rf $(RESET_VIEWS_DEMO)
+	mkdir -p $(RESET_VIEWS_DEMO)/rtl
+	cp rtl/*.sv $(RESET_VIEWS_DEMO)/rtl/
+	cp tests/cases/reset_view_unsynchronized.sv $(RESET_VIEWS_DEMO)/rtl/snipe_reset_view.sv
+	RTL_DIR=$(RESET_VIEWS_DEMO)/rtl OUT_DIR=$(RESET_VIEWS_DEMO) scripts/reset_views \
+	  > $(RESET_VIEWS_DEMO).log 2>&1; test $$? -ne 0
+	grep '^FAIL R5a' $(RESET_VIEWS_DEMO).log
+	grep '^FAIL R5b' $(RESET_VIEWS_DEMO).log
+.PHONY: reset-xcheck reset-views reset-views-demo clock-pulses own-checks-demo check-abstract check-abstract-demo check-handoff-sdc check-handoff-sdc-demo compare-models compare-models-demo floorplan-image floorplan-image-demo

@@ -109,7 +109,7 @@ the machine's `signoff` command, which is the project's sign-off.
 | `make record` | `signoff run --record` on the final layout, in a run of its own: writes `runs/signoff.csv`, which is committed before the release's run |
 | `make check-handoff-sdc`, `make compare-models`, `make check-abstract` | Checks of the hand-off views in `build/views/`: the stand-alone SDC read with the hand-off netlist and SPEF against the flow's timing (within 1 ps), the timing models arc by arc against the flat timing (none more than 1 ps optimistic), and the LEF against the interface specification and floorplan |
 | `make floorplan-image` | The floorplan picture above, from the final database |
-| `make check-floorplan-demo`, `make clock-report-demo`, `make own-checks-demo`, `make check-handoff-sdc-demo`, `make compare-models-demo`, `make check-abstract-demo`, `make floorplan-image-demo` | Each of the project's checks run once on a broken input (`tests/cases/`); each target passes only if the check fails there |
+| `make check-floorplan-demo`, `make clock-report-demo`, `make own-checks-demo`, `make check-handoff-sdc-demo`, `make compare-models-demo`, `make check-abstract-demo`, `make floorplan-image-demo`, `make reset-views-demo` | Each of the project's checks run once on a broken input (`tests/cases/`); each target passes only if the check fails there |
 | `make reset-xcheck`, `make reset-views`, `make clock-pulses` | The four-state reset check, the reset view check (the `pclk` reset seen from `seq_clk` under 50 ps reset pulses with `pclk` stopped) and the clock-controller pulse check |
 
 Each stage saves a database under `build/flow/` and reruns only when the
