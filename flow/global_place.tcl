@@ -66,6 +66,8 @@ stitch_chains $build/5_scan_chains.rpt
 estimate_parasitics -placement
 buffer_ports
 unset_case_analysis [get_ports {scan_en test_mode}]
+build_scan_enable_tree
+estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose

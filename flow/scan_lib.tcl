@@ -226,3 +226,78 @@ proc stitch_chains {report_file} {
   close $report
   puts "Scan: $total flops in $port chains"
 }
+
+# Buffer tree of scan_en
+# repair_design strings the 13,700 loads of scan_en into a chain of some fifty
+# buffers, 2.5 ns long at placement, while capture gives the port 2.0 ns to
+# every pin. We place a tree by location instead: leaf buffers for groups of
+# up to 24 loads in tiles of about 14 um, branch buffers for the leaves in
+# tiles of about 29 um, and one root buffer in each quarter of the core.
+proc scan_enable_stage {block loads tile fanout master prefix} {
+  set db [ord::get_db]
+  set buffer_master [$db findMaster $master]
+  set tiles [dict create]
+  foreach load $loads {
+    lassign $load iterm x y
+    dict lappend tiles "[expr {int($x / $tile)}] [expr {int($y / $tile)}]" $load
+  }
+  set drivers {}
+  set index 0
+  foreach key [lsort [dict keys $tiles]] {
+    set group [lsort -integer -index 1 [dict get $tiles $key]]
+    set count [llength $group]
+    set buffers [expr {($count + $fanout - 1) / $fanout}]
+    for {set part 0} {$part < $buffers} {incr part} {
+      set members [lrange $group [expr {$part * $count / $buffers}] [expr {($part + 1) * $count / $buffers - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        incr sum_x [lindex $member 1]
+        incr sum_y [lindex $member 2]
+      }
+      set x [expr {$sum_x / [llength $members]}]
+      set y [expr {$sum_y / [llength $members]}]
+      set name ${prefix}_$index
+      incr index
+      set inst [odb::dbInst_create $block $buffer_master $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net]
+      [$inst findITerm Y] connect $net
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend drivers [list [$inst findITerm A] $x $y]
+    }
+  }
+  return $drivers
+}
+
+proc build_scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set scan_en [[$block findBTerm scan_en] getNet]
+  set loads {}
+  foreach iterm [$scan_en getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set leaves [scan_enable_stage $block $loads [expr {14 * $dbu}] 24 BUFx4f_ASAP7_75t_R scan_en_leaf]
+  set branches [scan_enable_stage $block $leaves [expr {29 * $dbu}] 24 BUFx12f_ASAP7_75t_R scan_en_branch]
+  set core [$block getCoreArea]
+  set half [expr {max([$core dx], [$core dy]) / 2 + 1}]
+  set roots [scan_enable_stage $block $branches $half 16 BUFx16f_ASAP7_75t_R scan_en_root]
+  foreach root $roots {
+    [lindex $root 0] connect $scan_en
+  }
+  puts "scan_en tree: [llength $loads] loads, [llength $leaves] leaf, [llength $branches] branch and [llength $roots] root buffers"
+}
