@@ -962,7 +962,12 @@ one. For example, at 32 GT/s with lanes 8 to 15 six words behind lanes 0 to 7,
 TS2 blocks, a SKP ordered set, one TS2 block, an SDS and data blocks are
 delivered from the TS2 block after the SKP on. TS1 blocks, two EIEOS in a
 row, TS1 blocks, an SDS and data blocks are delivered from the first EIEOS
-on. Neither stream causes a realign event.
+on. Neither stream causes a realign event. A marker that only some lanes
+write, such as an EIEOS seen by the lanes that gained block lock first, can
+open a window that the other lanes do not fill. The window is then dropped,
+or, if those lanes write their next marker inside it, the lanes pair
+different markers. The marker check then finds the pairing at the next marker
+that the lanes do not write together, counts a realign event and restarts.
 
 While aligned, the controller reads one word from every active lane in each
 cycle in which every active lane has a word, and delivers them as one
