@@ -41,17 +41,19 @@ set_output_delay {*}$scan_arrival -min 0 [get_ports {cfg_ack cfg_rdata cfg_error
 
 # Test ports
 # test_mode is held above, and test_at_speed is bounded with the resets.
-# Each controller samples scan_en through a two-flop synchronizer and gives its launch edge three
-# periods of its clock after the first stage takes the fall (the clock-pulse check asserts it).
-# The tester lowers scan_en with scan_clk stopped, so every flop sees the fall before its next edge
-# if the port reaches its SE pin, and each SRAM gate its SE pin, within 2.0 ns. That leaves a
-# pclk period of the three for clock skew and setup. No clock edge meets the fall at a flop, so
-# hold is not checked.
-set_max_delay -ignore_clock_latency 2000 -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
 # The tester drives scan_in and strobes scan_out only while shifting, so the ports keep their
 # budget against scan_clk here too.
 set scan_arrival [at_mean_arrival scan_clk]
+# scan_en keeps its budget as well. Each controller samples it through a two-flop synchronizer
+# and gives its launch edge three periods of its clock after the first stage takes the fall (the
+# clock-pulse check asserts it). The tester lowers scan_en with scan_clk stopped, so every flop
+# sees the fall before its next edge if the port reaches its SE pin, and each SRAM gate its SE
+# pin, within 2.0 ns of the budget's 2.5 ns. That leaves a pclk period of the three for clock
+# skew and setup. No clock edge meets the fall at a flop, so hold is not checked.
+set_input_delay {*}$scan_arrival -max 2500 [get_ports scan_en]
+set_input_delay {*}$scan_arrival -min 0 [get_ports scan_en]
+set_max_delay -ignore_clock_latency 4500 -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 set_input_delay {*}$scan_arrival -max 2500 [get_ports scan_in]
 set_input_delay {*}$scan_arrival -min 0 [get_ports scan_in]
 # scan_in reaches only the chains' first SI pins, which scan_en deselects here. The library's
