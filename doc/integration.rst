@@ -303,8 +303,8 @@ the latency taken off in the same way. Inputs are driven by ``BUFx4_ASAP7_75t_R`
      - 10 fF
    * - West
      - ``scan_en``
-     - ``scan_clk`` in ``shift``, none in ``capture``
-     - 2.5 ns in ``shift``, see below
+     - ``scan_clk``
+     - 2.5 ns in ``shift`` and ``capture``
      - none
      - none
    * - West
@@ -321,13 +321,13 @@ the latency taken off in the same way. Inputs are driven by ``BUFx4_ASAP7_75t_R`
      - none
 
 Minimum delays are 0 ps. The budgets hold in all three modes, at SS for setup
-and at SS and FF for hold. ``scan_en`` is 0 in ``func``. In ``shift`` it has
-the budget of the other test inputs, so it may rise up to 2.5 ns after the
-``scan_clk`` edge before the first shift edge. In ``capture`` it falls with
-``scan_clk`` stopped, and the block times it from the port. Every scan flop,
-SRAM clock gate and synchronizer that it drives sees it within 2.0 ns, while
-each clock controller gives its launch edge at least three periods of its
-clock after its synchronizer has taken the fall (see Test). In shift every port is timed against ``scan_clk``,
+and at SS and FF for hold. ``scan_en`` is 0 in ``func``. In ``shift`` and
+``capture`` it has the budget of the other test inputs. In ``shift`` it may
+rise up to 2.5 ns after the ``scan_clk`` edge before the first shift edge. In
+``capture`` it falls with ``scan_clk`` stopped, and every scan flop, SRAM
+clock gate and synchronizer that it drives sees the fall within 2.0 ns after
+the budget, while each clock controller gives its launch edge at least three
+periods of its clock after its synchronizer has taken the fall (see Test). In shift every port is timed against ``scan_clk``,
 and in capture the register port is too, since the ``cfg_clk`` domain then
 runs on ``scan_clk``. ``pclk`` budgets are met at 1.0 GHz, so they also hold
 at the lower rates.

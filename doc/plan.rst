@@ -845,9 +845,9 @@ from a small pulse counter on the free-running clock, started when
 are held by case analysis in all modes, the test mux's at the ``test_mode``
 port and the scan mux's at its own pins in ``shift`` and ``capture``. The
 ``scan_en`` port itself is held only in ``func``. In ``shift`` it is timed
-against ``scan_clk``, and in ``capture`` its paths are bounded at 2.0 ns,
-because the launch edge comes at least three periods of the controller's
-clock after its synchronizer takes the fall.
+against ``scan_clk``. In ``capture`` its paths are bounded at 2.0 ns after
+its 2.5 ns budget, because the launch edge comes at least three periods of
+the controller's clock after its synchronizer takes the fall.
 
 The controllers' flops run on the functional clock and are not on a
 chain. The reset synchronizers and release reports are not on a chain
