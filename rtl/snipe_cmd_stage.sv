@@ -25,6 +25,7 @@ module snipe_cmd_stage (
   output logic [7:0]  held_arg,
 
   output logic [1:0]  pipe_rate,
+  output logic [1:0]  pipe_rate_next,
   output logic        dll_link_up,
   output logic [1:0]  dll_link_rate,
   output logic [15:0] active_lanes,
@@ -89,6 +90,11 @@ module snipe_cmd_stage (
       held_arg <= cmd_arg;
     end
   end
+
+  // Rate of the next cycle
+  // The lanes build each transmit word a cycle before it is on the pins, so
+  // an EIEOS word takes the rate that pipe_rate will show with it.
+  assign pipe_rate_next = (apply && held_opcode == OP_SET_RATE) ? held_arg[1:0] : pipe_rate;
 
   // Link outputs and active lanes
   always_ff @(posedge clk) begin

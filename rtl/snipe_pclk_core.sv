@@ -72,6 +72,7 @@ module snipe_pclk_core #(
   logic         counter_block_start;
   logic         counter_skp;
   logic         apply;
+  logic [1:0]   pipe_rate_next;
   logic [3:0]   held_opcode;
   logic [15:0]  held_lanes;
   logic [15:0]  held_data;
@@ -131,6 +132,7 @@ module snipe_pclk_core #(
     .held_data,
     .held_arg,
     .pipe_rate,
+    .pipe_rate_next,
     .dll_link_up,
     .dll_link_rate,
     .active_lanes,
@@ -194,7 +196,7 @@ module snipe_pclk_core #(
       .tx_gap,
       .tx_word,
       .tx_type(tx_type[4*i +: 4]),
-      .pipe_rate,
+      .pipe_rate(pipe_rate_next),
       .tx_apply,
       .cmd_opcode(held_opcode),
       .cmd_select(held_lanes[i]),
