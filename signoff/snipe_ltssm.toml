@@ -103,19 +103,6 @@ modes = ["shift", "capture"]
 reason = "the tester holds every reset port high through shift and capture, so no reset edge meets a test clock"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["scan_en"]
-to = ["u_clocks.*u_sync_scan_en*"]
-modes = ["shift", "capture"]
-reason = "each clock controller takes scan_en through its own two-flop synchronizer before the pulse counter"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_en"]
-modes = ["shift", "capture"]
-reason = "the tester changes scan_en only with scan_clk stopped and the controllers' gates closed, so no clock edge meets the change at a flop; the constraints bound every path from the port against scan_clk in shift and the launch pulse in capture"
-
-[[crossing]]
 scheme = "static"
 from = ["test_at_speed"]
 reason = "the tester sets test_at_speed before a pattern and holds it through shift and capture"
