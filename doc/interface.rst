@@ -945,7 +945,8 @@ The read controller starts unaligned, and it restarts unaligned after a
 realign event or a ``LANE_ENABLE`` command that adds a lane. While unaligned,
 it opens a window with the first marker that an active lane writes after 12
 cycles in which no active lane has written one. That count starts again at
-reset and at a ``LANE_ENABLE`` that adds a lane. Each lane takes the first
+reset and at a ``LANE_ENABLE`` that adds a lane, and it is kept at the
+buffers, which a word reaches three cycles after it is on the PIPE pins. Each lane takes the first
 marker that it writes in the cycle that opens the window or in the 11 cycles
 after it, and its read pointer stands on that marker. In the first cycle in
 which every active lane holds a marker, the controller reads every active
