@@ -10,12 +10,13 @@ west edge, where the clocks, resets and test ports also enter. The die is
 and registers are defined in the interface specification, and the design is
 described in the specification and floorplan document.
 
-These notes describe release 1.1, commit 1aee41e (run release-1.1): the
-layout with the SRAM clock gates, built from an empty folder by ``make
-release`` at commit 3e7f986, whose stages 1aee41e leaves unchanged, and its
-hand-off views. Releases are named by commit, and releases 1.0 (9c13183)
-and 1.0.1 (3271d33) stay buildable from their own commits. Figures below
-name route-7 or release-1.0 where they were measured there and not again.
+These notes describe release 1.2, commit a465533 (run release-1.2): the
+layout built by ``make final`` with the RTL, constraints and flow of commit
+a03ef03, whose stages a465533 leaves unchanged, and its hand-off views.
+Releases are named by commit, and releases 1.0 (9c13183), 1.0.1 (3271d33)
+and 1.1 (1aee41e) stay buildable from their own commits. Figures below name
+route-7, release-1.0 or release-1.1 where they were measured there and not
+again.
 
 Hand-off views
 --------------
@@ -122,9 +123,9 @@ the nominal mean arrival (SS delays without the OCV derates) between 320 and
 350 ps in the functional and capture modes, with at most 80 ps of skew in
 each domain, and the top balances its other blocks to the same 350 ps on
 nominal delays. Arrivals count from the ideal edge at the SDC's driving cell
-on the clock port. The clock report of release 1.1
+on the clock port. The clock report of release 1.2
 (``scripts/clock_report`` on the final database, with extracted parasitics,
-run by ``make release`` at commit 3e7f986) measured at SS:
+run by ``make release`` at commit a465533) measured at SS:
 
 .. list-table::
    :header-rows: 1
@@ -143,72 +144,72 @@ run by ``make release`` at commit 3e7f986) measured at SS:
    * - ``func``
      - ``seq_clk``
      - ``seq_clk``
-     - 329.5
-     - 308.0
-     - 346.9
-     - 346.0
-     - 322.6
-     - 40.9
-     - 1,009
+     - 340.6
+     - 331.9
+     - 355.9
+     - 357.7
+     - 334.4
+     - 25.2
+     - 1,027
    * - ``func``
      - ``pclk``
      - ``pclk``
-     - 329.3
-     - 308.1
-     - 359.9
-     - 345.7
-     - 320.9
-     - 54.4
-     - 12,556
+     - 332.1
+     - 294.2
+     - 358.3
+     - 348.7
+     - 323.7
+     - 67.3
+     - 12,577
    * - ``func``
      - ``cfg_clk``
      - ``cfg_clk``
-     - 325.5
-     - 317.5
-     - 331.1
-     - 341.8
-     - 319.8
-     - 14.2
-     - 193
+     - 330.0
+     - 325.7
+     - 334.0
+     - 346.5
+     - 325.6
+     - 8.8
+     - 205
    * - ``capture``
      - ``seq_clk``
      - ``seq_clk``
-     - 328.9
-     - 307.5
-     - 346.4
-     - 345.4
-     - 321.9
-     - 40.9
-     - 1,009
+     - 340.8
+     - 332.0
+     - 356.1
+     - 357.8
+     - 334.1
+     - 25.3
+     - 1,027
    * - ``capture``
      - ``pclk``
      - ``pclk``
-     - 324.2
-     - 303.0
-     - 354.8
-     - 340.4
-     - 315.5
-     - 54.5
-     - 12,556
+     - 325.3
+     - 287.4
+     - 351.5
+     - 341.6
+     - 316.6
+     - 67.3
+     - 12,577
    * - ``capture``
      - ``cfg_clk``
      - ``scan_clk``
-     - 323.1
-     - 315.1
-     - 328.7
-     - 339.3
-     - 317.2
-     - 14.2
-     - 193
+     - 326.5
+     - 322.2
+     - 330.6
+     - 342.9
+     - 321.9
+     - 8.8
+     - 205
 
 The late mean is what setup sees, with the 5% late derate, and skew is read
 on the late arrivals. The midpoint lies halfway between the early and late
 derated means. The sign-off command's clock arrival takes that midpoint over
 every register of a clock, the controllers' own flops at the root included,
-and gave 320.4, 320.7 and 319.7 ps for ``seq_clk``, ``pclk`` and ``cfg_clk``
-in func on the same layout (release-1.1's record run). In releases 1.0 and
+and gave 332.0, 323.5 and 325.5 ps for ``seq_clk``, ``pclk`` and ``cfg_clk``
+in func on the same layout (release-1.2's record run). In releases 1.0 and
 1.0.1 the ``seq_clk`` nominal mean was 311.1 ps in func, 9 ps under the
-window; release 1.1 is inside it in every domain.
+window; releases 1.1 and 1.2 are inside it in every domain.
 
 Skew is the maximum less the minimum arrival over the domain's registers.
 The SRAM clock pins are left out of it. The 320 to 350 ps window does not
@@ -493,7 +494,7 @@ Power
 -----
 
 The block draws 135.9 mW at TT on the workload run (``test=workload``,
-``func`` mode) in release-1.1, of which 97.1 mW is in the 19 SRAMs (release
+``func`` mode) in release-1.2, of which 97.2 mW is in the 19 SRAMs (release
 1.0: 173.7 and 135.0 mW). Each SRAM's power is its Liberty power plus the
 figure that the specification gives for the analysis, which is 2 mW for
 each deskew SRAM, 3 mW for each microcode SRAM and 1.5 mW for the results
@@ -515,17 +516,17 @@ whole length of each of its M7 straps:
      - Limit
      - Worst point
    * - VDD
-     - 1.48% (10.4 mV)
+     - 1.48% (10.3 mV)
      - 3%
      - Deskew SRAM of lane 15, at (224.28, 94.94) um
    * - VSS
-     - 1.09% (7.6 mV)
+     - 1.04% (7.3 mV)
      - 3%
-     - Clock buffer ``clkbuf_4_13_0_pclk_clock``, at (151.90, 86.94) um
+     - Deskew SRAM of lane 2, at (75.02, 94.18) um
 
 The drops of the block and of the top's grid down to the M7 straps add. The
 top's own grid therefore gets the chip's limit less 1.48% on VDD and less
-1.09% on VSS. If the top plans against the block's 3% limit instead of the
+1.04% on VSS. If the top plans against the block's 3% limit instead of the
 measured drop, it gets the chip's limit less 3% on each rail. Because the
 analysis feeds every strap along its full length, the top must connect every
 strap, with vias spread along it. A strap reached at one end only would give
@@ -617,10 +618,10 @@ fails the check (a setup or hold arc below the flat figure, a late
 clock-to-output below the flat late arrival, an early one above the flat
 early arrival), and so does any port or arc that it cannot pair.
 
-On release 1.1 (views written at commit 3e7f986, ``make compare-models``),
-every arc of the twelve models agreed with the flat timing within 0.05 ps
-(the report's resolution of 0.1 ps), on both sides, in every mode and
-corner, as on the rebuild of release 1.0 (within 0.001 ps). No arc is pessimistic by more than
+On release 1.2 (views written at commit a465533's stages, ``make
+compare-models``), every arc of the twelve models agreed with the flat timing
+within 0.05 ps (the report's resolution of 0.1 ps), on both sides, in every
+mode and corner, as on releases 1.0 and 1.1. No arc is pessimistic by more than
 10 ps. The clock tree arcs equal the earliest and latest flat arrivals at the
 block's register clock pins. The arcs compared for each mode and corner, each in both models:
 
@@ -644,7 +645,7 @@ block's register clock pins. The arcs compared for each mode and corner, each in
      - 9 (5 in shift)
      - 0.0 and 0.0
    * - Test inputs (51)
-     - 196
+     - 196 in func, 208 in shift, 202 in capture
      - 0.0 and 0.0
    * - PIPE outputs (882)
      - 1,764
@@ -659,8 +660,9 @@ block's register clock pins. The arcs compared for each mode and corner, each in
      - 96
      - 0.0 and 0.0
 
-Each flat session took about 1.6 minutes on release 1.0. On release 1.1,
-``make views`` took 9.5 minutes and ``make compare-models`` 6.4.
+Each flat session took about 1.6 minutes on release 1.0. On release 1.2,
+``make views`` took about 10 minutes and ``make compare-models`` 15.3, beside
+a sign-off run.
 
 ``test_mode`` has no arc, since each mode holds it constant, and ``scan_en``
 has arcs only in the ``shift`` and ``capture`` models. ``VDD`` and ``VSS``

@@ -1078,6 +1078,26 @@ of branches covered, and the mutant draws give 30 of
 its clock inverted, which writes the same word half a cycle later, and no
 zero-delay simulation can tell that apart.
 
+For release 1.2 the RTL changes again, each change for a failing test of the
+bench or of the reset view check:
+
+* The transmit builder forms the EIEOS of the rate in force (interface
+  specification, ordered-set table), and the command stage hands it the rate
+  of the next cycle.
+* The deskew takes each lane's first marker in a window opened after 12 quiet
+  cycles (section Deskew and its read controller), and a ``LANE_ENABLE`` that
+  adds lanes restarts it.
+* A results access that sequencer writes have held off for 16 cycles ends
+  with an error, and the ``seq_clk`` bridge ends an access whose request has
+  been withdrawn.
+* Each reset view registers its output and copies the reset port through six
+  stages (section Resets of one domain).
+
+The receive latency stays 6 pclk cycles. At the changed RTL the bench's runs
+pass, with 99.03% of lines and 98.27% of branches covered, and the mutant
+draws give 30 of 30 and 20 of 20 (default), 28 of 30 and 20 of 20 (seed 1)
+and 29 of 30 and 20 of 20 (seed 2).
+
 References
 ----------
 

@@ -229,3 +229,13 @@ FF, and area is standard-cell area over the core. Times are in ps.
      - none; DRC clean
      - 12,741 um2 of cells
      - `release_1_1.rst`
+   * - release-1.2
+     - a03ef03 (every stage from synthesis), a465533 (record and release sign-off)
+     - ``make final`` at a03ef03, ``make record``, then ``make release`` at a465533 in the same folder (135.9 mW; 90,989 cells; 5,969 hold buffers, open), views and their checks
+     - +15.3 (sign-off, func SS)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0
+     - none; DRC clean
+     - 12,720 um2 of cells
+     - `release_1_2.rst`

@@ -11,17 +11,18 @@ speed-change and margining tables from two microcode SRAMs, and a register
 port on `cfg_clk` loads the microcode and reads results. The block is taken
 from SystemVerilog to an ASAP7 layout (SS, 0.63 V, 100 C).
 
-![Floorplan of the final database: cells colored by unit, the SRAMs and the top's M7 bands](runs/release_1_1_floorplan.png)
+![Floorplan of the final database: cells colored by unit, the SRAMs and the top's M7 bands](runs/release_1_2_floorplan.png)
 
-The floorplan of release 1.1's final database, drawn by `make floorplan-image`
-in the release-1.1 folder. Light and dark blue are the even and odd lane
+The floorplan of release 1.2's final database, drawn by `make floorplan-image`
+in the release-1.2 folder. Light and dark blue are the even and odd lane
 slices, purple the deskew logic, green the rest of the `pclk` core, orange
 the sequencer, dark orange the condition unit, yellow the results unit, red
-the register port and magenta the clock controllers. Grey marks the 9,950
+the register port and magenta the clock controllers. Grey marks the 9,790
 buffers that repair, the clock tree and hold fixing added. The 19 SRAMs are
 dark grey, and the 24 hatched stripes are the M7 bands that the top level
-keeps. Routing, fill and taps are not drawn; `runs/release_1_1.png` shows the
-routed layout. Release 1.0's floorplan is `runs/release_1_floorplan.png`.
+keeps. Routing, fill and taps are not drawn; `runs/release_1_2.png` shows the
+routed layout. The floorplans of releases 1.0 and 1.1 are
+`runs/release_1_floorplan.png` and `runs/release_1_1_floorplan.png`.
 
 Releases are named by commit; the repository keeps no tags.
 
@@ -30,33 +31,41 @@ Releases are named by commit; the repository keeps no tags.
 | 1.0 | 9c13183 | Layout and views; build inputs as at d6e3972 | `runs/release_1.rst`, rebuilt in `runs/release_1_0_1.rst` |
 | 1.0.1 | 3271d33 | Release 1.0's layout; new timing models and clock report | `runs/release_1_0_1.rst` |
 | 1.1 | 1aee41e | Power release: SRAM clock gates, new layout and views | `runs/release_1_1.rst` |
+| 1.2 | a465533 | Repairs: EIEOS by rate, deskew markers, lane adds, results access, reset views, `scan_en` timing; new layout and views | `runs/release_1_2.rst` |
 
-**Release 1.1 is signed off** and is the one to use. It is commit 1aee41e,
-and its record is `runs/release_1_1.rst`.
+**Release 1.2 is signed off** and is the one to use. It is commit a465533,
+and its record is `runs/release_1_2.rst`.
 
-- It gates the clocks of the 16 deskew SRAM write ports and of the results
-  SRAM in the RTL (the specification, sections Power and RTL freeze).
-- Power at TT on the workload run is 135.9 mW, against release 1.0's
-  173.7 mW and the target of at most 165 mW.
-- `make release` built every stage from an empty build folder at commit
-  3e7f986. A run of its own (`signoff run --record`, now `make record`)
-  then wrote the record, `runs/signoff.csv`.
-- Commit 1aee41e adds that record, the Makefile's fix and run records to
-  3e7f986, and changes no file that a stage reads. `make release` at 1aee41e, in the
-  same folder, ended in **`SIGNOFF PASS`** under the release bars, and
-  every own check passed.
-- Every release-1.0 target is kept but one: 5,991 hold buffers, against
-  release 1.0's 5,784 (see Open items).
-- The figures in the table below are release 1.1's unless a row names
+- It repairs the RTL and the constraints where release 1.1 broke the
+  specification or the requirements:
+  - each lane sends the EIEOS of its rate (8, 16 or 32 GT/s), no longer the
+    64 GT/s form at every rate;
+  - the deskew pairs the same marker on every lane when two markers come
+    closer together than the lane skew, with no added latency;
+  - a `LANE_ENABLE` that adds lanes restarts alignment from new markers and
+    delivers no stale word;
+  - a results-memory access that sequencer writes hold off ends with an
+    error after 16 cycles, so the register port is never held;
+  - each domain sees another domain's reset through a register of its own
+    clock, and a short reset pulse never shows a domain as ready early;
+  - `scan_en` is timed in shift and capture, through a placed buffer tree.
+- Every stage, from synthesis to GDS, ran with the RTL, constraints and flow
+  of commit a03ef03. The later commits up to a465533 change the bench, the
+  reference model, the sign-off configuration's crossing list, documents and
+  the record. A run of its own (`make record`) wrote `runs/signoff.csv`, and
+  `make release` at a465533, in the same folder, rebuilt nothing and ended in
+  **`SIGNOFF PASS`** under the release bars.
+- The figures in the table below are release 1.2's unless a row names
   another run.
 
-Releases 1.0 (commit 9c13183) and 1.0.1 (commit 3271d33, its views) stay
-buildable from their own commits. A rebuild of 9c13183 from an empty
+Releases 1.0 (commit 9c13183), 1.0.1 (commit 3271d33, its views) and 1.1
+(commit 1aee41e) stay buildable from their own commits. A rebuild of 9c13183 from an empty
 folder repeated release 1.0's layout and passed sign-off under the release
 bars (`runs/release_1_0_1.rst`).
 
 The RTL is frozen at commit f7385d2 (`doc/plan.rst`, section RTL freeze); a
 later RTL change needs a reason from a report, a review or a failing test.
+Releases 1.1 and 1.2 changed it for such reasons, which that section lists.
 The outline that the 54% starting utilization gave is 229.50 x 114.75 um
 (die), which the locked limits hold as a goal (at most 26,336 um2).
 
@@ -64,27 +73,27 @@ The outline that the 54% starting utilization gave is 229.50 x 114.75 um
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| seq_clk and pclk setup at SS, 5% OCV | 1.176 and 1.0 ns periods | +16.6 ps, routed and extracted | release-1.1 |
-| Hold at SS, TT and FF, three modes | no violation | +8.3 ps (FF) | release-1.1 |
-| Receive throughput | at least 512 bits per cycle | 512 | release-1.1, bench `test=workload` |
-| PIPE to DLL latency | at most 7 pclk cycles | 6 | release-1.1, bench `test=workload` |
-| Coverage, all bench runs | 90% of lines and branches | 99.37% lines, 98.60% branches | release-1.1 |
-| Mutants, default draw | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | release-1.1 |
-| Mutants, seeds 1 and 2 | the same bars | 28 of 30 and 20 of 20; 30 of 30 and 20 of 20 | release-1.1 (`--only mutants --seed`) |
-| Outline | at most 26,336 um2, width twice height | 229.50 x 114.75 um, 26,335.1 um2 | release-1.1 |
-| Starting utilization | 54% | 54.37% | release-1.1, floorplan check |
-| Scan chains | at most 600 flops, one domain each | 48 chains, longest 292; all shift | release-1.1, own checks |
-| M7 tracks kept for the top | one third | 33.5% (1,200 of 3,586) | release-1.1, floorplan check |
-| SLVT share | at most 32% of cells | 1.3% | release-1.1, own checks |
-| Insertion delay at SS, func | 320 to 350 ps nominal mean | seq_clk 329.5, pclk 329.3, cfg_clk 325.5; late derated 346.0, 345.7, 341.8 | release-1.1, clock report |
-| Insertion delay at SS, capture | 320 to 350 ps nominal mean | seq_clk 328.9, pclk 324.2, cfg_clk 323.1; late derated 345.4, 340.4, 339.3 | release-1.1, clock report |
-| Clock skew | 80 ps per domain | 54.5 ps worst (pclk, capture SS) | release-1.1, clock report |
-| Gated SRAM clock pins | each behind its own gate | 17 of 17 | release-1.1, clock report |
-| Static IR drop | 3% per rail | VDD 1.48%, VSS 1.09% | release-1.1 |
-| Routing and DRC | no marker, no violation | none, none (default draw) | release-1.1 |
-| Power at TT, workload | release 1.1: at most 165 mW | 135.9 mW (release 1.0: 173.7 mW) | release-1.1 |
-| Hold buffers | release 1.1: at most release 1.0's 5,784 | 5,991 (open) | release-1.1 |
-| Cells | about 85,000 placed (planned) | 90,504 with 5,991 hold buffers | release-1.1 |
+| seq_clk and pclk setup at SS, 5% OCV | 1.176 and 1.0 ns periods | +15.3 ps, routed and extracted | release-1.2 |
+| Hold at SS, TT and FF, three modes | no violation | +10.1 ps (FF) | release-1.2 |
+| Receive throughput | at least 512 bits per cycle | 512 | release-1.2, bench `test=workload` |
+| PIPE to DLL latency | at most 7 pclk cycles | 6, in every run | release-1.2, bench |
+| Coverage, all bench runs | 90% of lines and branches | 99.03% lines, 98.27% branches | release-1.2 |
+| Mutants, default draw | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | release-1.2 |
+| Mutants, seeds 1 and 2 | the same bars | 28 of 30 and 20 of 20; 29 of 30 and 20 of 20 | bench at b3b7086 with release 1.2's RTL (`--only mutants --seed`) |
+| Outline | at most 26,336 um2, width twice height | 229.50 x 114.75 um, 26,335.1 um2 | release-1.2 |
+| Starting utilization | 54% | 54.65% | release-1.2, floorplan check |
+| Scan chains | at most 600 flops, one domain each | 48 chains, longest 293; all shift | release-1.2, own checks |
+| M7 tracks kept for the top | one third | 33.5% (1,200 of 3,586) | release-1.2, floorplan check |
+| SLVT share | at most 32% of cells | 1.6% | release-1.2, own checks |
+| Insertion delay at SS, func | 320 to 350 ps nominal mean | seq_clk 340.6, pclk 332.1, cfg_clk 330.0; late derated 357.7, 348.7, 346.5 | release-1.2, clock report |
+| Insertion delay at SS, capture | 320 to 350 ps nominal mean | seq_clk 340.8, pclk 325.3, cfg_clk 326.5; late derated 357.8, 341.6, 342.9 | release-1.2, clock report |
+| Clock skew | 80 ps per domain | 67.4 ps worst (pclk, shift SS) | release-1.2, clock report |
+| Gated SRAM clock pins | each behind its own gate | 17 of 17 | release-1.2, clock report |
+| Static IR drop | 3% per rail | VDD 1.48%, VSS 1.04% | release-1.2 |
+| Routing and DRC | no marker, no violation | none, none (default draw) | release-1.2 |
+| Power at TT, workload | at most 165 mW (release 1.1's target) | 135.9 mW (release 1.0: 173.7 mW) | release-1.2 |
+| Hold buffers | at most release 1.0's 5,784 (release 1.1's target) | 5,969 (open) | release-1.2 |
+| Placed cells | about 50,000 (requirements) | 90,989, with 5,969 hold buffers (missed, see Open items) | release-1.2 |
 
 The SRAM views are typical-only, so their timing carries a 10% derate and
 rests on an abstract model. The DRC deck samples windows of the die (review-1
@@ -133,20 +142,35 @@ content of its inputs changes.
 
 - The block handles 128b/130b framing only and cannot train a link from
   2.5 or 5 GT/s (the specification, section Scope).
-- Release 1.1 has 5,991 hold buffers. The plan for release 1.1 allows at
-  most release 1.0's 5,784, so this is 207 over, and it stays open.
+- The block has 90,989 placed cells (release 1.2, standard cells without
+  taps, fill and SRAMs), against the requirements' figure of about 50,000,
+  some 80% over. The specification (section Core size and history depth)
+  gives the reason: ASAP7's cells are small, so the same logic takes near
+  twice the estimated count, and `HISTORY_DEPTH` is already 2, the lowest
+  depth that the requirements accept. No function is removed to reach a
+  count, so this stays missed.
+- Release 1.2 has 5,969 hold buffers. Release 1.1's plan allows at most
+  release 1.0's 5,784, so this is 185 over (release 1.1: 5,991), and it
+  stays open.
   - Most of the buffers feed scan `SI` pins.
-  - The tree stage adds 4,438 of them (4,338 in release 1.0).
-  - Global route's repair of shift paths between domains adds 73. That
-    repair mended a -1.4 ps miss (`runs/power_3.rst`).
+  - Placement adds 862 of them, the tree stage 4,393 and its shift-mode
+    session 320, global route 4 and its shift-mode session 381.
   - No stage aims at this count yet.
-- Release 1.1's stages ran at commit 3e7f986, and its sign-off at 1aee41e,
-  in the same folder. The second commit adds only the record, the
-  Makefile's release and record targets, and run records. A second
-  `make release` at 1aee41e alone, from an empty folder, gave the same
-  layout: the same GDS digest, marker counts and ECO swaps. Its
-  `signoff run --release` also ended in `SIGNOFF PASS`, and every own
-  check passed (`runs/release_1_1.rst`).
+- A deskew marker that only some lanes write (an EIEOS seen only by the
+  lanes that gained block lock first) can open the marker window. If the
+  other lanes write their next marker inside that window, the lanes pair
+  different markers until the marker check finds it, counts a realign event
+  and waits for new markers (interface specification, Receive path and
+  deskew). Release 1.1 aligned that case on each lane's newest marker, which
+  in turn paired markers closer together than the skew wrongly. No rule
+  handles both cases without holding words back beyond the 7-cycle latency.
+- A reset view holds its value while its own clock is stopped, so after a
+  restart its domain acts on the old value for up to two edges. One narrow
+  case follows, found by reasoning and not simulated: if `pclk` stops within
+  about two cycles of a register access, the access times out, `cfg_rst_n`
+  is pulsed and a new `pclk` access starts while `pclk` is still stopped,
+  then the old access's acknowledge from `pclk` can answer the new one, and
+  a write could be done twice.
 - Register banks are not gated. The lane histories would save about
   2.7 mW (`runs/power_1.rst`).
 - The SRAM clock pins are level with their registers or up to 28.7 ps ahead
@@ -162,10 +186,15 @@ content of its inputs changes.
   flow's own shift-mode timing does not see the gated SRAM clock pins; the
   sign-off command times them (release 1.1: slack passed in every mode and
   corner), and the clock report holds SE at 0 to measure them.
-- Seed 1's mutants 7 and 13 survive on the gated RTL. Mutant 7 is a write
-  gate with its clock inverted: it writes the same word half a cycle later,
-  which no zero-delay simulation sees. Mutant 13 is `read_q` stuck at 1 in
-  the microcode unit. The bench is locked.
+- Three mutants survive on release 1.2's RTL and bench (bench at b3b7086),
+  each within its draw's bar. Seed 1's mutant 8 is lane 8's write gate with
+  its clock inverted, which writes the same word half a cycle earlier, and no
+  zero-delay simulation tells that apart. Seed 1's mutant 14 is the microcode
+  SRAM's `read_q` stuck at 1, which re-reads the port's last address in idle
+  cycles whose read data nothing uses. Seed 2's mutant 23 is the `pclk`
+  domain's view of `cfg_rst_n` without the reset of its raw copy. It falls
+  one `pclk` edge later, which changes only whether a write in flight at a
+  `cfg_clk` reset takes effect, and the specification allows either.
 - The timing models agree with flat timing only at the loads and slews of
   the hand-off SDC and near them. Away from the hand-off loads they were
   checked once, on a tree-stage database, within 1 ps up to 40 fF. Their
