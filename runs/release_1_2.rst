@@ -161,7 +161,12 @@ Views: ``make views`` wrote the 22 files, ``make compare-models`` passed
 (every arc within 0.0 ps, 0.1 ps resolution, in every mode and corner;
 ``scan_en`` has arcs in the shift and capture models), ``make
 check-abstract`` passed 83 of 83, and ``make check-handoff-sdc`` passed on
-the release run's report.
+the release run's report. Each demo target (``reset-views-demo``,
+``clock-report-demo``, ``own-checks-demo``, ``check-floorplan-demo``,
+``check-abstract-demo``, ``check-handoff-sdc-demo``,
+``floorplan-image-demo``, ``compare-models-demo``) then saw its check fail
+on its broken input, as it must. CI (``.ci/run`` from a clean clone with an
+empty HOME) passed at 60ae272 in 15.1 minutes.
 
 Before and after
 ----------------

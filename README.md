@@ -207,9 +207,9 @@ content of its inputs changes.
   command's proof did not finish.
 - The ECO stage works by threshold swaps only (setup, and slow edges).
   Hold misses on the routed layout would need new cells and wires.
-- CI (`.ci/run` from a clean clone with an empty HOME) took 13.4 minutes
-  at commit 17224f6, beside a release build's global and detailed routing,
-  against the 20-minute aim (20.7 minutes at 6af7781 beside the checks of
-  the release views, 30 at be56abd beside detailed routing). The flow
+- CI (`.ci/run` from a clean clone with an empty HOME) took 15.1 minutes
+  at commit 60ae272, beside the views' demo checks, against the 20-minute
+  aim (13.4 minutes at 17224f6, 20.7 at 6af7781, 30 at be56abd beside
+  detailed routing). The flow
   through global placement takes most of it; the sign-off RTL groups that
   run beside it end within about seven minutes.
