@@ -2,7 +2,9 @@
 // The request is synchronized once here and the held command is applied on the next block
 // start of the common counter, in the schedule, in every lane and in the link registers.
 // The acknowledge rises ACK_DELAY cycles after that edge, which is at least two cycles
-// after the lanes' status bits have changed, and falls when the request falls.
+// after the lanes' status bits have changed, and falls when the request falls. cmd_taken
+// is high from the capture until the request is seen low, so the sequencer raises no new
+// request while we still hold one from before its reset.
 module snipe_cmd_stage (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,6 +16,7 @@ module snipe_cmd_stage (
   input  logic [15:0] cmd_data,
   input  logic [7:0]  cmd_arg,
   output logic        cmd_ack,
+  output logic        cmd_taken,
 
   input  logic        block_start,
   output logic        apply,
@@ -80,6 +83,8 @@ module snipe_cmd_stage (
         cmd_ack <= 1'b1;
     end
   end
+
+  assign cmd_taken = busy_q;
 
   // Command held from capture until the next request
   always_ff @(posedge clk) begin

@@ -12,6 +12,7 @@ module snipe_condition (
   input  logic [191:0] lane_status,
   input  logic         deskew_aligned,
   input  logic         cmd_ack,
+  input  logic         cmd_taken,
   input  logic         snap_ack,
 
   input  logic [15:0]  active_lanes,
@@ -25,6 +26,7 @@ module snipe_condition (
 
   output logic [63:0]  cond,
   output logic         cmd_ack_sync,
+  output logic         cmd_taken_sync,
   output logic         snap_ack_sync,
   output logic [15:0]  status_lanes
 );
@@ -32,6 +34,7 @@ module snipe_condition (
   logic [191:0] status_sync;
   logic         aligned_sync;
   logic         cmd_ack_raw;
+  logic         cmd_taken_raw;
   logic         snap_ack_raw;
 
   logic [191:0] status;
@@ -70,6 +73,12 @@ module snipe_condition (
     .q   (cmd_ack_raw)
   );
 
+  snipe_sync u_sync_cmd_taken (
+    .clk (clk),
+    .d   (cmd_taken),
+    .q   (cmd_taken_raw)
+  );
+
   snipe_sync u_sync_snap_ack (
     .clk (clk),
     .d   (snap_ack),
@@ -79,6 +88,7 @@ module snipe_condition (
   // Nothing from pclk counts while that domain is in reset
   assign status = status_sync & {192{pclk_ready}};
   assign cmd_ack_sync = cmd_ack_raw & pclk_ready;
+  assign cmd_taken_sync = cmd_taken_raw & pclk_ready;
   assign snap_ack_sync = snap_ack_raw & pclk_ready;
 
   // Lane reductions

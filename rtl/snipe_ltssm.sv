@@ -85,6 +85,7 @@ module snipe_ltssm #(
   logic         reg_ack;
   logic [31:0]  reg_rdata;
   logic         reg_error;
+  logic         reg_taken;
 
   logic         cmd_req;
   logic [3:0]   cmd_opcode;
@@ -92,6 +93,7 @@ module snipe_ltssm #(
   logic [15:0]  cmd_data;
   logic [7:0]   cmd_arg;
   logic         cmd_ack;
+  logic         cmd_taken;
   logic         snap_req;
   logic [3:0]   snap_lane;
   logic         snap_ack;
@@ -101,6 +103,7 @@ module snipe_ltssm #(
 
   logic [63:0]  cond;
   logic         cmd_ack_sync;
+  logic         cmd_taken_sync;
   logic         snap_ack_sync;
   logic [15:0]  status_lanes;
   logic [15:0]  active_lanes;
@@ -177,7 +180,8 @@ module snipe_ltssm #(
     .pclk_wdata (reg_wdata),
     .pclk_ack   (reg_ack),
     .pclk_rdata (reg_rdata),
-    .pclk_error (reg_error)
+    .pclk_error (reg_error),
+    .pclk_taken (reg_taken)
   );
 
   // Sequencer
@@ -188,6 +192,7 @@ module snipe_ltssm #(
     .cfg_ready           (seq_cfg_ready),
     .cond                (cond),
     .cmd_ack_sync        (cmd_ack_sync),
+    .cmd_taken_sync      (cmd_taken_sync),
     .snap_ack_sync       (snap_ack_sync),
     .status_lanes        (status_lanes),
     .active_lanes        (active_lanes),
@@ -232,6 +237,7 @@ module snipe_ltssm #(
     .lane_status        (lane_status),
     .deskew_aligned     (deskew_aligned),
     .cmd_ack            (cmd_ack),
+    .cmd_taken          (cmd_taken),
     .snap_ack           (snap_ack),
     .active_lanes       (active_lanes),
     .cond_lanes         (cond_lanes),
@@ -243,6 +249,7 @@ module snipe_ltssm #(
     .status_select      (status_select),
     .cond               (cond),
     .cmd_ack_sync       (cmd_ack_sync),
+    .cmd_taken_sync     (cmd_taken_sync),
     .snap_ack_sync      (snap_ack_sync),
     .status_lanes       (status_lanes)
   );
@@ -301,6 +308,7 @@ module snipe_ltssm #(
     .cmd_data            (cmd_data),
     .cmd_arg             (cmd_arg),
     .cmd_ack             (cmd_ack),
+    .cmd_taken           (cmd_taken),
     .snap_req            (snap_req),
     .snap_lane           (snap_lane),
     .snap_ack            (snap_ack),
@@ -313,7 +321,8 @@ module snipe_ltssm #(
     .reg_wdata           (reg_wdata),
     .reg_ack             (reg_ack),
     .reg_rdata           (reg_rdata),
-    .reg_error           (reg_error)
+    .reg_error           (reg_error),
+    .reg_taken           (reg_taken)
   );
 
   // Scan chains are stitched after synthesis

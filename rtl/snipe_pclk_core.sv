@@ -44,12 +44,13 @@ module snipe_pclk_core #(
   input  logic [15:0]  cmd_data,
   input  logic [7:0]   cmd_arg,
   output logic         cmd_ack,        // pclk register
+  output logic         cmd_taken,      // pclk register, high from capture until req is seen low
 
   // snapshots to seq_clk: four-phase, data held while ack is high
   input  logic         snap_req,
   input  logic [3:0]   snap_lane,
   output logic         snap_ack,       // pclk register
-  output logic [63:0]  snap_data,      // pclk registers, held from before ack rises until req falls
+  output logic [63:0]  snap_data,      // pclk registers, loaded as ack rises and held until req falls
 
   // lane status to seq_clk: level bits, pclk registers
   output logic [191:0] lane_status,    // lane i in bits 12*i+11 to 12*i
@@ -62,7 +63,8 @@ module snipe_pclk_core #(
   input  logic [31:0]  reg_wdata,
   output logic         reg_ack,        // pclk register
   output logic [31:0]  reg_rdata,      // pclk registers, held while ack is high
-  output logic         reg_error       // pclk register: unmapped address or write to a read-only register
+  output logic         reg_error,      // pclk register: unmapped address or write to a read-only register
+  output logic         reg_taken       // pclk register, high from the start of an access until req is seen low
 );
 
   // Transmit counter and schedule
@@ -125,6 +127,7 @@ module snipe_pclk_core #(
     .cmd_data,
     .cmd_arg,
     .cmd_ack,
+    .cmd_taken,
     .block_start(counter_block_start),
     .apply,
     .held_opcode,
@@ -163,7 +166,8 @@ module snipe_pclk_core #(
   logic [511:0]  lane_words;
   logic          read;
   logic [15:0]   has_word;
-  logic [15:0]   marker_seen;
+  logic [47:0]   marker_kinds;
+  logic [2:0]    read_kind;
   logic [15:0]   marker_written;
   logic [15:0]   overflow;
   logic          restart;
@@ -223,8 +227,9 @@ module snipe_pclk_core #(
       .restart,
       .accept,
       .read,
+      .read_kind,
       .has_word(has_word[i]),
-      .marker_seen(marker_seen[i]),
+      .marker_kinds(marker_kinds[3*i +: 3]),
       .marker_written(marker_written[i]),
       .overflow(overflow[i]),
       .read_word(read_words[46*i +: 46])
@@ -244,11 +249,12 @@ module snipe_pclk_core #(
     .rst_n,
     .active(active_lanes),
     .has_word,
-    .marker_seen,
+    .marker_kinds,
     .marker_written,
     .overflow,
     .read_marker,
     .read,
+    .read_kind,
     .aligned(deskew_aligned),
     .restart,
     .accept,
@@ -295,6 +301,7 @@ module snipe_pclk_core #(
     .reg_ack,
     .reg_rdata,
     .reg_error,
+    .reg_taken,
     .pipe_rate,
     .dll_link_up,
     .dll_link_rate,

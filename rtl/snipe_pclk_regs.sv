@@ -1,7 +1,9 @@
 // Far side of the register bridge in pclk: central registers and the lane register read port.
 // An access is started once per request, answered two cycles later, and the acknowledge
 // is held with the read data and error until the request falls. Lane words are read in one
-// cycle from every lane register, so a word is never split by a lane command.
+// cycle from every lane register, so a word is never split by a lane command. reg_taken is
+// high from the start of an access until the request is seen low, so the port raises no
+// new request while we still hold an old one.
 module snipe_pclk_regs (
   input  logic         clk,
   input  logic         rst_n,
@@ -14,6 +16,7 @@ module snipe_pclk_regs (
   output logic         reg_ack,
   output logic [31:0]  reg_rdata,
   output logic         reg_error,
+  output logic         reg_taken,
 
   // central state
   input  logic [1:0]   pipe_rate,
@@ -86,6 +89,9 @@ module snipe_pclk_regs (
   end
 
   // Access sequence
+  // A reset drops the acknowledge but keeps the read data and error, because
+  // the port can still take an acknowledge that it synchronized before its
+  // view of our reset fell.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
@@ -95,8 +101,6 @@ module snipe_pclk_regs (
       lane_select <= 16'h0000;
       lane_offset <= 5'd0;
       reg_ack <= 1'b0;
-      reg_rdata <= 32'h00000000;
-      reg_error <= 1'b0;
     end else if (!request) begin
       busy_q <= 1'b0;
       answer_q <= 1'b0;
@@ -132,6 +136,8 @@ module snipe_pclk_regs (
     if (start)
       central_q <= central_word;
   end
+
+  assign reg_taken = busy_q;
 
   // Gather of the selected lane word
   always_comb begin

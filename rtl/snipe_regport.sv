@@ -3,7 +3,8 @@
 // port registers or passed over a four-phase bridge to seq_clk or pclk. An
 // access to a domain in reset is refused at once. A pclk access that gets no
 // answer within 256 cycles ends with an error, while its bridge keeps the
-// request up until the late handshake ends or pclk is reset.
+// request up until the late handshake ends or pclk is reset. A new pclk
+// request waits until the pclk side has let go of the last one.
 module snipe_regport (
   input  logic        clk,
   input  logic        rst_n,
@@ -32,7 +33,8 @@ module snipe_regport (
   output logic [31:0] pclk_wdata,
   input  logic        pclk_ack,
   input  logic [31:0] pclk_rdata,
-  input  logic        pclk_error
+  input  logic        pclk_error,
+  input  logic        pclk_taken
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h534E_4C01;
@@ -65,6 +67,7 @@ module snipe_regport (
   logic        seq_req_q;
 
   logic        pclk_ack_sync;
+  logic        pclk_taken_sync;
   logic        pclk_req_q;
   logic        pclk_write_q;
   logic [11:0] pclk_addr_q;
@@ -98,6 +101,12 @@ module snipe_regport (
     .q   (pclk_ack_sync)
   );
 
+  snipe_sync u_sync_pclk_taken (
+    .clk (clk),
+    .d   (pclk_taken),
+    .q   (pclk_taken_sync)
+  );
+
   // Address decode
   assign to_local = (addr_q[11:4] == 8'h00);
   assign to_seq = (addr_q[11:4] == 8'h01) | (addr_q[11:8] == 4'h3) | (addr_q[11:10] == 2'b01);
@@ -129,7 +138,9 @@ module snipe_regport (
   end
 
   // Access sequence
-  assign pclk_idle = ~pclk_req_q & ~pclk_ack_sync;
+  // A request dropped by our reset or withdrawn while pclk was stopped can
+  // still be held on the pclk side, which would answer it to the next one.
+  assign pclk_idle = ~pclk_req_q & ~pclk_ack_sync & ~pclk_taken_sync;
   assign pclk_timeout = (wait_count_q == 8'hFF);
 
   always_comb begin
@@ -303,8 +314,9 @@ module snipe_regport (
   // pclk bridge
   // A timed-out request stays up with its fields until the pclk side answers
   // or pclk is reset, and further pclk accesses are refused meanwhile. The
-  // outstanding flag resets to 1 and clears once the synchronized acknowledge
-  // is low, so it holds through a cfg_clk reset.
+  // outstanding flag resets to 1 and clears once the pclk side is idle, so it
+  // holds through a cfg_clk reset until the pclk side has let go of any old
+  // request.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pclk_req_q  <= 1'b0;

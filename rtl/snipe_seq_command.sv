@@ -14,6 +14,7 @@ module snipe_seq_command (
   input  logic [15:0] cmd_data_in,
   input  logic [7:0]  cmd_arg_in,
   input  logic        cmd_ack_sync,
+  input  logic        cmd_taken_sync,
   output logic        cmd_busy,
   output logic        cmd_busy_next,
   output logic        cmd_overrun,
@@ -58,9 +59,11 @@ module snipe_seq_command (
 
   // Command
   // The reset phase is RELEASE, so busy stays set after a seq_clk reset until
-  // the acknowledge of a command from before the reset is seen low. While the
-  // pclk domain is in reset the handshake is abandoned and new commands are
-  // dropped without an overrun.
+  // the pclk side has let go of any command from before the reset, acknowledged
+  // or not. It may have taken one before pclk stopped, and would otherwise
+  // answer it to our next request once pclk runs again. While the pclk domain
+  // is in reset the handshake is abandoned and new commands are dropped
+  // without an overrun.
   assign cmd_busy = (cmd_phase_q != IDLE);
   assign cmd_accept = cmd_issue & pclk_ready & ~cmd_busy;
   assign cmd_overrun = cmd_issue & pclk_ready & cmd_busy;
@@ -82,7 +85,7 @@ module snipe_seq_command (
           end
         end
         default: begin
-          if (!cmd_ack_sync) begin
+          if (!cmd_ack_sync && !cmd_taken_sync) begin
             cmd_phase_next = IDLE;
           end
         end
@@ -113,7 +116,8 @@ module snipe_seq_command (
 
   // Snapshot
   // A request raised while the acknowledge of an earlier one is still high
-  // waits in HOLD. While the pclk domain is in reset the snapshot is abandoned
+  // waits in HOLD. The pclk side acknowledges as soon as it takes a request,
+  // so this also covers one taken before a seq_clk reset. While the pclk domain is in reset the snapshot is abandoned
   // and done stays low.
   assign snap_accept = snap_request & pclk_ready & (snap_phase_q == IDLE);
   assign snap_overrun = snap_request & pclk_ready & (snap_phase_q != IDLE);

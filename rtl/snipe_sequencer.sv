@@ -13,6 +13,7 @@ module snipe_sequencer (
   // condition unit
   input  logic [63:0]  cond,
   input  logic         cmd_ack_sync,
+  input  logic         cmd_taken_sync,
   input  logic         snap_ack_sync,
   input  logic [15:0]  status_lanes,
   output logic [15:0]  active_lanes,
@@ -432,6 +433,7 @@ module snipe_sequencer (
     .cmd_data_in    (mw_cmd_data),
     .cmd_arg_in     (mw_cmd_arg),
     .cmd_ack_sync   (cmd_ack_sync),
+    .cmd_taken_sync (cmd_taken_sync),
     .cmd_busy       (cmd_busy),
     .cmd_busy_next  (cmd_busy_next),
     .cmd_overrun    (cmd_overrun),

@@ -1,4 +1,6 @@
-// Snapshot stage: copies the newest history entry of one lane and holds it until the request falls
+// Snapshot stage: copies the newest history entry of one lane and holds it until the request falls.
+// The acknowledge rises on the copy and falls one edge after the request, so it also tells the
+// sequencer that we still hold a request from before its reset.
 module snipe_snap_stage (
   input  logic          clk,
   input  logic          rst_n,
@@ -14,7 +16,6 @@ module snipe_snap_stage (
 
   logic request_sync;
   logic request;
-  logic taken_q;
 
   snipe_sync u_req_sync (
     .clk,
@@ -24,20 +25,19 @@ module snipe_snap_stage (
 
   assign request = request_sync & seq_ready;
 
-  // Copy in one cycle, acknowledge in the next
+  // Copy and acknowledge
+  // The data is kept through our reset, because the sequencer can still take
+  // an acknowledge that it synchronized before its view of the reset fell.
   always_ff @(posedge clk) begin
-    if (request && !taken_q)
+    if (rst_n && request && !snap_ack)
       snap_data <= entries[64*snap_lane +: 64];
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      taken_q <= 1'b0;
+    if (!rst_n)
       snap_ack <= 1'b0;
-    end else begin
-      taken_q <= request;
-      snap_ack <= request & taken_q;
-    end
+    else
+      snap_ack <= request;
   end
 
 endmodule
