@@ -52,7 +52,7 @@ module snipe_pclk_regs (
   logic [31:0] central_word;
   logic [31:0] lane_word;
 
-  logic        busy_q;
+  logic        taken_q;
   logic        answer_q;
   logic        lane_read_q;
   logic        error_q;
@@ -70,7 +70,7 @@ module snipe_pclk_regs (
 
   assign request = request_sync & cfg_ready;
   assign wdata_unused = reg_wdata[31:12];
-  assign start = request & ~busy_q;
+  assign start = request & ~taken_q;
 
   // Decode, lane i at 0x100 + 32*i
   assign lane_space = (reg_addr[11:10] == 2'b00) && (reg_addr[9] != reg_addr[8]);
@@ -94,7 +94,7 @@ module snipe_pclk_regs (
   // view of our reset fell.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy_q <= 1'b0;
+      taken_q <= 1'b0;
       answer_q <= 1'b0;
       lane_read_q <= 1'b0;
       error_q <= 1'b0;
@@ -102,7 +102,7 @@ module snipe_pclk_regs (
       lane_offset <= 5'd0;
       reg_ack <= 1'b0;
     end else if (!request) begin
-      busy_q <= 1'b0;
+      taken_q <= 1'b0;
       answer_q <= 1'b0;
       lane_read_q <= 1'b0;
       lane_select <= 16'h0000;
@@ -112,7 +112,7 @@ module snipe_pclk_regs (
     end else begin
       answer_q <= start;
       if (start) begin
-        busy_q <= 1'b1;
+        taken_q <= 1'b1;
         error_q <= !known || (reg_write && !writable);
         lane_read_q <= lane_space && !reg_write;
         lane_select <= (lane_space && !reg_write) ? (16'h0001 << lane) : 16'h0000;
@@ -137,7 +137,7 @@ module snipe_pclk_regs (
       central_q <= central_word;
   end
 
-  assign reg_taken = busy_q;
+  assign reg_taken = taken_q;
 
   // Gather of the selected lane word
   always_comb begin

@@ -59,14 +59,14 @@ reason = "the tester strobes scan_out only in shift mode, when every chain runs 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_sequencer.u_command.cmd_req*", "u_sequencer.u_command.snap_req*", "u_sequencer.u_bridge.ack*",
-        "u_regport.seq_req*", "u_regport.pclk_req*", "u_pclk_core.u_regs.*ack*"]
-reason = "four-phase level requests and acknowledges, each synchronized once where it arrives"
+        "u_regport.seq_req*", "u_regport.pclk_req*", "u_pclk_core.u_regs.*ack*", "u_pclk_core.u_regs.*taken*"]
+reason = "four-phase level requests and acknowledges, and the pclk side's level that it still holds a request, each synchronized once where it arrives"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_pclk_core.*"]
 to = ["u_condition.u_sync_*"]
-reason = "lane status bits, deskew aligned and the command and snapshot acknowledges are levels held in pclk registers"
+reason = "lane status bits, deskew aligned, the command and snapshot acknowledges and the command stage's taken level are levels held in pclk registers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -82,7 +82,7 @@ reason = "the command bus and snapshot lane are held from before the request ris
 [[crossing]]
 scheme = "qualified"
 from = ["u_pclk_core.u_snap_stage.*"]
-reason = "snapshot data is held from before the acknowledge rises until the request falls"
+reason = "snapshot data is loaded on the edge that raises the acknowledge and held until the request falls, and the sequencer takes it on the edge after its two-flop synchronizer shows the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
