@@ -1,6 +1,6 @@
 // Snapshot stage: copies the newest history entry of one lane and holds it until the request falls.
-// The acknowledge rises on the copy and falls one edge after the request, so it also tells the
-// sequencer that we still hold a request from before its reset.
+// The acknowledge rises with the copy and falls once the request is seen low, so it also tells
+// the sequencer that we still hold a request from before its reset.
 module snipe_snap_stage (
   input  logic          clk,
   input  logic          rst_n,
