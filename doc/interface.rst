@@ -61,8 +61,15 @@ stopped, never shows a domain as out of reset before it has been reset on its
 own clock and released. The view rises on the eighth edge of the observer's
 clock after the reset port rises, or on the fourth after the release report
 rises, whichever is later. While the observer's own clock is stopped its
-views hold, so after a restart the observer can still act on the old value on
-its first two edges.
+views and request synchronizers hold, so after a restart the observer acts on
+its first two edges as if the other domain's reset had not come. The
+handshakes allow for this. A ``pclk`` side that has taken a command, snapshot
+or register request shows it to the requester until it has seen the request
+low, and the requester raises no new request before then, so a request that
+was withdrawn and raised again while ``pclk`` was stopped is never answered by
+the old handshake. An answering side also keeps its answer data through its
+own reset, because the requester can still take an acknowledge that it
+synchronized before its view of that reset fell.
 
 PIPE ports (south edge, ``pclk``)
 ---------------------------------
@@ -253,7 +260,8 @@ An access is a request held until the cycle in which ``cfg_ack`` is high. A
 request still high in the cycle after ``cfg_ack`` is a new access. The
 acknowledge comes at least one cycle after the request rises. While the
 ``cfg_clk`` domain is in reset, ``cfg_ack`` stays low and no request is
-taken, and a request that is high when the domain is released is served.
+taken, and a request that is high when the domain is released is served
+(a ``pclk`` access may then be refused, see below).
 ``cfg_ack`` falls as soon as ``cfg_rst_n`` falls, without waiting for a
 clock edge. Likewise ``dll_rx_valid`` and ``dll_tx_ready`` fall as soon as
 ``pclk_rst_n`` falls, even with ``pclk`` stopped.
@@ -263,15 +271,21 @@ An access ends with ``cfg_error`` high, and with no effect unless noted, when:
 * the address is not mapped, or a write goes to a read-only register,
 * the address is in a domain that is in reset (answered at once), or the
   domain enters reset while the access is in progress (``ERRORS[1]`` is set
-  in both cases). A write that meets the reset may still take effect. For
+  in both cases). An access that the domain answered just before its reset
+  can instead end normally, a read with the register's value from before the
+  reset. A write that meets the reset may still take effect. For
   example, a results write whose ``seq_clk`` side is done just before
   ``seq_rst_n`` falls, about four ``cfg_clk`` cycles after the request, ends
   with ``cfg_error`` and ``ERRORS[1]`` while the memory holds the new word,
 * the address is in the microcode while the sequencer runs,
 * the address is in the results memory and sequencer writes hold the access
   off for too long (see Results memory),
-* the address is in the ``pclk`` domain while an earlier ``pclk`` access that
-  timed out is still outstanding (no ``ERRORS`` bit is set),
+* the address is in the ``pclk`` domain while ``DOMAINS[2]`` reads 1 (no
+  ``ERRORS`` bit is set). After a ``cfg_clk`` reset it reads 1 until the
+  synchronized ``pclk`` acknowledge is low and the ``pclk`` side has let go of
+  any request from before the reset, also when no access had timed out, so a
+  request held high through the reset may end this way. A retry once
+  ``DOMAINS[2]`` reads 0 is served,
 * the access is in the ``pclk`` domain and no answer comes within 256
   ``cfg_clk`` cycles (``cfg_ack`` with the error is high after the 258th rising edge of
   ``cfg_clk`` that samples the request). An answer that reaches the port in
@@ -280,10 +294,8 @@ An access ends with ``cfg_error`` high, and with no effect unless noted, when:
   still be done when ``pclk`` runs again. The bridge keeps the request and its
   data until the late handshake ends or ``pclk`` is reset, and refuses
   further ``pclk`` accesses until then. A ``cfg_clk`` reset also withdraws the
-  request. ``DOMAINS[2]`` then reads 0 if ``pclk`` had not raised its
-  acknowledge, and 1 until the acknowledge falls if it had, and a write that
-  ``pclk`` has already seen may still take effect once. Accesses to the other
-  domains go on as normal.
+  request, and a write that ``pclk`` has already seen may still take effect
+  once. Accesses to the other domains go on as normal.
 
 Clock and test ports (west edge)
 --------------------------------
@@ -384,7 +396,7 @@ Port registers
      - ``DOMAINS``
      - RO
      - see fields
-     - [0] ``seq_clk`` domain out of reset, [1] ``pclk`` domain out of reset, each as the ``cfg_clk`` domain's view shows it (see Clocks and resets), [2] a timed-out ``pclk`` access is outstanding (it stays 1 through a ``cfg_clk`` reset until the synchronized ``pclk`` acknowledge is low)
+     - [0] ``seq_clk`` domain out of reset, [1] ``pclk`` domain out of reset, each as the ``cfg_clk`` domain's view shows it (see Clocks and resets), [2] ``pclk`` accesses are refused: an access timed out and the ``pclk`` side has not yet answered it, or, after a ``cfg_clk`` reset, the synchronized ``pclk`` acknowledge is not yet low or the ``pclk`` side still holds a request from before the reset (it reads 1 for at least one edge after every ``cfg_clk`` reset). It clears while the ``pclk`` domain is in reset
    * - ``0x003``
      - ``ERRORS``
      - W1C
@@ -748,8 +760,10 @@ while busy is dropped and sets ``CMD_OVERRUN``. Microcode must therefore wait
 for busy to be clear (``BRANCH`` 3 on ``COND`` ``0x39`` with ``INVERT``)
 before issuing the next command. A command is also dropped, without an
 overrun, while the ``pclk`` domain is in reset. After a ``seq_clk`` reset,
-busy is set until the synchronized acknowledge is low, so no new request can
-meet the acknowledge of a command from before the reset.
+busy stays set until the ``pclk`` domain has let go of any command from before
+the reset, acknowledged or not, which takes a running ``pclk`` or a ``pclk``
+reset. No new request meets the handshake of a command from before the
+reset, and a command issued meanwhile sets ``CMD_OVERRUN``.
 
 The ``pclk`` domain applies a command on the next boundary of its shared
 transmit block counter, on every lane at once, and raises the acknowledge at
@@ -800,8 +814,11 @@ Snapshots
 
 A microword with ``SNAP_REQ`` asks the ``pclk`` domain for the newest history
 entry of one lane with a four-phase handshake. The entry is copied in one
-``pclk`` cycle and held until the request falls, so it always comes from a
-single ordered set, while the lane's history goes on updating. ``SNAP_LO``
+``pclk`` cycle, which also raises the acknowledge, and held until the request
+falls, so it always comes from a single ordered set, while the lane's history
+goes on updating. A request raised while the acknowledge of an earlier one is
+still high waits until it falls, which also holds off a request raised after
+a ``seq_clk`` reset until the ``pclk`` domain has let go of one from before. ``SNAP_LO``
 is symbols 6 to 9 (``HIST_C``) and ``SNAP_HI`` is ``{rate identifier, lane,
 link, 4'b0, type}``. "Snapshot done" is cleared by ``SNAP_REQ`` and set once
 the snapshot is in ``SNAP_LO`` and ``SNAP_HI`` and the acknowledge has fallen.
@@ -946,29 +963,40 @@ realign event or a ``LANE_ENABLE`` command that adds a lane. While unaligned,
 it opens a window with the first marker that an active lane writes after 12
 cycles in which no active lane has written one. That count starts again at
 reset and at a ``LANE_ENABLE`` that adds a lane, and it is kept at the
-buffers, which a word reaches three cycles after it is on the PIPE pins. Each lane takes the first
-marker that it writes in the cycle that opens the window or in the 11 cycles
-after it, and its read pointer stands on that marker. In the first cycle in
-which every active lane holds a marker, the controller reads every active
-lane from it and becomes aligned. If some active lane still holds none 12
-cycles after the window opened, the held markers are dropped and the
-controller waits for the next marker after 12 quiet cycles.
+buffers, which a word reaches three cycles after it is on the PIPE pins.
+
+A marker's kind is EIEOS, SDS or other, from its ordered-set code (a marker
+after a SKP that starts an EIEOS or SDS block has that kind). In the cycle
+that opens the window and the 11 cycles after it, each lane notes the first
+marker that it writes and the first later one of another kind. In the first
+cycle in which every active lane has noted a marker of one kind, the
+controller reads every active lane from its marker of that kind and becomes
+aligned. If two kinds complete in the same cycle, EIEOS comes before SDS and
+SDS before other. If no kind is complete 12 cycles after the window opened,
+the noted markers are dropped and the controller waits for the next marker
+after 12 quiet cycles.
 
 The copies of one marker are written at most 11 cycles apart across the lanes
 (6 words of skew, 4 words of SKP length and one data-valid gap), while one
 lane can write two markers only 4 words apart (a SKP ordered set one block
 before an SDS, or two EIEOS in a row at 32 GT/s). After 12 quiet cycles the
-window opens on the earliest copy of a marker, so every lane takes the same
-one. For example, at 32 GT/s with lanes 8 to 15 six words behind lanes 0 to 7,
-TS2 blocks, a SKP ordered set, one TS2 block, an SDS and data blocks are
-delivered from the TS2 block after the SKP on. TS1 blocks, two EIEOS in a
-row, TS1 blocks, an SDS and data blocks are delivered from the first EIEOS
-on. Neither stream causes a realign event. A marker that only some lanes
-write, such as an EIEOS seen by the lanes that gained block lock first, can
-open a window that the other lanes do not fill. The window is then dropped,
-or, if those lanes write their next marker inside it, the lanes pair
-different markers. The marker check then finds the pairing at the next marker
-that the lanes do not write together, counts a realign event and restarts.
+window opens on the earliest copy of a marker, so every lane's first marker
+of a kind in it is the same one. For example, at 32 GT/s with lanes 8 to 15
+six words behind lanes 0 to 7, TS2 blocks, a SKP ordered set, one TS2 block,
+an SDS and data blocks are delivered from the TS2 block after the SKP on. TS1
+blocks, two EIEOS in a row, TS1 blocks, an SDS and data blocks are delivered
+from the first EIEOS on. A marker that only some lanes write, such as an
+EIEOS seen by the lanes that gained block lock first, leaves its kind
+incomplete, and the lanes align on the next kind that all of them write in
+the window. With lanes 8 to 15 receiving nothing until after an EIEOS that
+lanes 0 to 7 write, then a SKP ordered set, TS1 blocks, an SDS and data
+blocks on every lane, the stream is delivered from the first TS1 block after
+the SKP. None of these streams causes a realign event. Two copies of one
+ordered set that some lanes receive only in part, such as two EIEOS in a row
+of which lanes 8 to 15 get only the second, have the same kind, so the lanes
+can pair different copies. Their words are identical, and the marker check
+counts a realign event at the next marker that the lanes do not write
+together.
 
 While aligned, the controller reads one word from every active lane in each
 cycle in which every active lane has a word, and delivers them as one

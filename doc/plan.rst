@@ -125,11 +125,12 @@ Deskew and its read controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each lane writes into its buffer and keeps its write pointer and the
-position of one marker (the first word of an EIEOS or SDS block, or the first
-word after a SKP ordered set). While the deskew is unaligned, the read
-pointer stands on that marker, so the aligning read needs no address mux. The
-read controller sits in the middle of the lane row. It aligns once all active
-lanes hold a marker, then reads one word from each lane in each cycle in
+positions of up to two markers (a marker is the first word of an EIEOS or SDS
+block, or the first word after a SKP ordered set). While the deskew is
+unaligned, the read pointer stands on the first, and the aligning read
+switches to the second through a small address mux. The read controller sits
+in the middle of the lane row. It aligns once all active lanes hold a marker
+of one kind, then reads one word from each lane in each cycle in
 which all active lanes have a word. A marker disagreement or an overflow
 sends it back to the unaligned state. Because SKP words are not written, the
 variable SKP length that each PHY elastic buffer produces is absorbed without
@@ -145,11 +146,28 @@ marker is not a safe choice. Each lane reports its marker writes on a wire of
 its own. The controller counts cycles without a marker write on an active
 lane, and the first marker after 12 such cycles opens a window of 12 cycles.
 That marker is the earliest copy of its stream position, and every other copy
-comes inside the window, so each lane takes the first marker it writes there.
+comes inside the window, so a lane's first marker of a kind there is the
+same stream position on every lane.
+
+A marker that only some lanes write breaks the simple rule of taking each
+lane's first marker. Lanes gain block lock at different times, so the first
+EIEOS after electrical idle can reach lanes 0 to 7 only, and lanes 8 to 15
+then take the first word after the next SKP while lanes 0 to 7 hold the
+EIEOS. We therefore keep a kind with each marker (EIEOS, SDS or other, from
+its ordered-set code). Each lane notes its first marker in the window and its
+first later one of another kind, and the controller aligns on the first kind
+that every active lane has noted, EIEOS before SDS before other if two
+complete together. The lanes that wrote the partial EIEOS hold the marker
+after the SKP as their second. Two EIEOS in a row of which some lanes get only
+the second still pair different copies, but those words are identical and
+the marker check restarts alignment at the next marker.
+
 The controller broadcasts the window as a registered accept bit, and a window
-that has not filled is dropped. The aligning read comes in the cycle after
-the last lane has taken its marker, so the last-arriving lane holds no
-backlog and the latency of the aligned stream is the usual t+6.
+in which no kind completes is dropped. The aligning read comes in the cycle
+after the last lane has noted its marker, so the last-arriving lane holds no
+backlog and the latency of the aligned stream is the usual t+6. The kind
+that completes is broadcast with the read enable and selects each lane's
+read address.
 
 A ``LANE_ENABLE`` that adds a lane restarts the controller. The added lane's
 buffer has run on while its pointers were ignored, and the other lanes may
