@@ -89,9 +89,10 @@ module snipe_pclk_regs (
   end
 
   // Access sequence
-  // A reset drops the acknowledge but keeps the read data and error, because
-  // the port can still take an acknowledge that it synchronized before its
-  // view of our reset fell.
+  // A reset or a fallen request drops the acknowledge but keeps the read data
+  // and error. The port can still take an acknowledge that it synchronized
+  // before its view of our reset fell, and after a pclk restart our stale view
+  // of a cfg_clk reset can cut a fresh answer short.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken_q <= 1'b0;
@@ -107,8 +108,6 @@ module snipe_pclk_regs (
       lane_read_q <= 1'b0;
       lane_select <= 16'h0000;
       reg_ack <= 1'b0;
-      reg_rdata <= 32'h00000000;
-      reg_error <= 1'b0;
     end else begin
       answer_q <= start;
       if (start) begin
