@@ -48,6 +48,7 @@ module snipe_cmd_stage (
   logic                 request;
   logic                 busy_q;
   logic                 pending_q;
+  logic                 armed_q;
   logic [ACK_DELAY-1:0] delay_q;
 
   snipe_sync u_req_sync (
@@ -57,21 +58,28 @@ module snipe_cmd_stage (
   );
 
   assign request = request_sync & seq_ready;
-  assign apply = pending_q & block_start & request;
+  assign apply = pending_q & armed_q & block_start & request;
 
   // Handshake
+  // After a pclk restart the request and our view of seq_clk can be two edges
+  // old, so a command is applied no earlier than the third edge after its
+  // capture, with the request still high. A request still high after our own
+  // reset is not taken again until it has been seen low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy_q <= 1'b0;
+      busy_q <= 1'b1;
       pending_q <= 1'b0;
+      armed_q <= 1'b0;
       delay_q <= '0;
       cmd_ack <= 1'b0;
     end else if (!request) begin
       busy_q <= 1'b0;
       pending_q <= 1'b0;
+      armed_q <= 1'b0;
       delay_q <= '0;
       cmd_ack <= 1'b0;
     end else begin
+      armed_q <= busy_q;
       if (!busy_q) begin
         busy_q <= 1'b1;
         pending_q <= 1'b1;

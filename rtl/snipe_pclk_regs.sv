@@ -1,6 +1,7 @@
 // Far side of the register bridge in pclk: central registers and the lane register read port.
-// An access is started once per request, answered two cycles later, and the acknowledge
-// is held with the read data and error until the request falls. Lane words are read in one
+// An access is started once per request, its write is done and its acknowledge raised three
+// cycles later, and the acknowledge is held with the read data and error until the request
+// falls. Lane words are read in one
 // cycle from every lane register, so a word is never split by a lane command. reg_taken is
 // high from the start of an access until the request is seen low, so the port raises no
 // new request while we still hold an old one.
@@ -54,6 +55,8 @@ module snipe_pclk_regs (
 
   logic        taken_q;
   logic        answer_q;
+  logic        finish_q;
+  logic        finish;
   logic        lane_read_q;
   logic        error_q;
   logic [31:0] central_q;
@@ -71,6 +74,7 @@ module snipe_pclk_regs (
   assign request = request_sync & cfg_ready;
   assign wdata_unused = reg_wdata[31:12];
   assign start = request & ~taken_q;
+  assign finish = request & finish_q;
 
   // Decode, lane i at 0x100 + 32*i
   assign lane_space = (reg_addr[11:10] == 2'b00) && (reg_addr[9] != reg_addr[8]);
@@ -89,14 +93,17 @@ module snipe_pclk_regs (
   end
 
   // Access sequence
+  // After a pclk restart the request and our view of cfg_clk can be two edges
+  // old, so a write is done and the acknowledge raised no earlier than the
+  // third edge after the start, with the request still high. A request still
+  // high after our own reset is not started again until it has been seen low.
   // A reset or a fallen request drops the acknowledge but keeps the read data
-  // and error. The port can still take an acknowledge that it synchronized
-  // before its view of our reset fell, and after a pclk restart our stale view
-  // of a cfg_clk reset can cut a fresh answer short.
+  // and error, which the port can still take through its synchronizer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      taken_q <= 1'b0;
+      taken_q <= 1'b1;
       answer_q <= 1'b0;
+      finish_q <= 1'b0;
       lane_read_q <= 1'b0;
       error_q <= 1'b0;
       lane_select <= 16'h0000;
@@ -105,11 +112,13 @@ module snipe_pclk_regs (
     end else if (!request) begin
       taken_q <= 1'b0;
       answer_q <= 1'b0;
+      finish_q <= 1'b0;
       lane_read_q <= 1'b0;
       lane_select <= 16'h0000;
       reg_ack <= 1'b0;
     end else begin
       answer_q <= start;
+      finish_q <= answer_q;
       if (start) begin
         taken_q <= 1'b1;
         error_q <= !known || (reg_write && !writable);
@@ -118,7 +127,6 @@ module snipe_pclk_regs (
         lane_offset <= reg_addr[4:0];
       end
       if (answer_q) begin
-        reg_ack <= 1'b1;
         reg_error <= error_q;
         if (error_q || reg_write)
           reg_rdata <= 32'h00000000;
@@ -128,6 +136,8 @@ module snipe_pclk_regs (
           reg_rdata <= central_q;
         lane_select <= 16'h0000;
       end
+      if (finish_q)
+        reg_ack <= 1'b1;
     end
   end
 
@@ -152,17 +162,17 @@ module snipe_pclk_regs (
       realign_event_q <= 1'b0;
       parity_event_q <= 1'b0;
     end else begin
-      if (start && reg_write && reg_addr == ADDR_SKP_INTERVAL)
+      if (finish && reg_write && reg_addr == ADDR_SKP_INTERVAL)
         skp_interval <= reg_wdata[11:0];
 
       if (realign)
         realign_event_q <= 1'b1;
-      else if (start && reg_write && reg_addr == ADDR_DESKEW && reg_wdata[1])
+      else if (finish && reg_write && reg_addr == ADDR_DESKEW && reg_wdata[1])
         realign_event_q <= 1'b0;
 
       if (parity_error)
         parity_event_q <= 1'b1;
-      else if (start && reg_write && reg_addr == ADDR_DESKEW && reg_wdata[2])
+      else if (finish && reg_write && reg_addr == ADDR_DESKEW && reg_wdata[2])
         parity_event_q <= 1'b0;
     end
   end

@@ -4,7 +4,9 @@
 // registers, the microcode or the results memory, each of which ends it within
 // a bounded number of cycles, and the acknowledge rises with its read data and
 // error status held until the request falls. An access whose request fell
-// before it ended gets no acknowledge, and the bridge goes back to idle.
+// before it ended gets no acknowledge, and the bridge goes back to idle. After
+// our own reset a request still high is not taken again until it has been seen
+// low, because the port may already hold our acknowledge from before the reset.
 module snipe_seq_bridge (
   input  logic        clk,
   input  logic        rst_n,
@@ -122,7 +124,7 @@ module snipe_seq_bridge (
   // Handshake
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state_q <= IDLE;
+      state_q <= ACK;
       ack_q   <= 1'b0;
     end else begin
       case (state_q)

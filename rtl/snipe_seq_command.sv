@@ -54,6 +54,7 @@ module snipe_seq_command (
   logic        snap_accept;
   logic        snap_capture;
   logic        snap_done_q;
+  logic [1:0]  snap_settle_q;
   logic [31:0] snap_lo_q;
   logic [31:0] snap_hi_q;
 
@@ -115,9 +116,11 @@ module snipe_seq_command (
   assign cmd_busy_next = (cmd_phase_next != IDLE);
 
   // Snapshot
-  // A request raised while the acknowledge of an earlier one is still high
-  // waits in HOLD. The pclk side acknowledges as soon as it takes a request,
-  // so this also covers one taken before a seq_clk reset. While the pclk domain is in reset the snapshot is abandoned
+  // A new lane is held for four cycles with the acknowledge low before the
+  // request rises. The pclk side acknowledges as soon as it copies, and after
+  // a pclk restart it can copy once for a request from before our reset, so
+  // an acknowledge seen in those cycles belongs to that one and we wait for it
+  // to fall. While the pclk domain is in reset the snapshot is abandoned
   // and done stays low.
   assign snap_accept = snap_request & pclk_ready & (snap_phase_q == IDLE);
   assign snap_overrun = snap_request & pclk_ready & (snap_phase_q != IDLE);
@@ -130,14 +133,12 @@ module snipe_seq_command (
     end else begin
       case (snap_phase_q)
         IDLE: begin
-          if (snap_accept && snap_ack_sync) begin
+          if (snap_accept) begin
             snap_phase_next = HOLD;
-          end else if (snap_accept) begin
-            snap_phase_next = REQUEST;
           end
         end
         HOLD: begin
-          if (!snap_ack_sync) begin
+          if (!snap_ack_sync && snap_settle_q == 2'd3) begin
             snap_phase_next = REQUEST;
           end
         end
@@ -162,6 +163,13 @@ module snipe_seq_command (
     end else if (pclk_ready && snap_phase_q == RELEASE && !snap_ack_sync) begin
       snap_done_next = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snap_phase_q != HOLD || snap_ack_sync)
+      snap_settle_q <= 2'd0;
+    else if (snap_settle_q != 2'd3)
+      snap_settle_q <= snap_settle_q + 2'd1;
   end
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 // Snapshot stage: copies the newest history entry of one lane and holds it until the request falls.
 // The acknowledge rises with the copy and falls once the request is seen low, so it also tells
-// the sequencer that we still hold a request from before its reset.
+// the sequencer that we still hold a request from before its reset. It resets high, so a
+// request still high after our own reset is not copied again until it has been seen low.
 module snipe_snap_stage (
   input  logic          clk,
   input  logic          rst_n,
@@ -26,16 +27,14 @@ module snipe_snap_stage (
   assign request = request_sync & seq_ready;
 
   // Copy and acknowledge
-  // The data is kept through our reset, because the sequencer can still take
-  // an acknowledge that it synchronized before its view of the reset fell.
   always_ff @(posedge clk) begin
-    if (rst_n && request && !snap_ack)
+    if (request && !snap_ack)
       snap_data <= entries[64*snap_lane +: 64];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      snap_ack <= 1'b0;
+      snap_ack <= 1'b1;
     else
       snap_ack <= request;
   end
