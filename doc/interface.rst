@@ -63,13 +63,20 @@ clock after the reset port rises, or on the fourth after the release report
 rises, whichever is later. While the observer's own clock is stopped its
 views and request synchronizers hold, so after a restart the observer acts on
 its first two edges as if the other domain's reset had not come. The
-handshakes allow for this. A ``pclk`` side that has taken a command, snapshot
-or register request shows it to the requester until it has seen the request
-low, and the requester raises no new request before then, so a request that
-was withdrawn and raised again while ``pclk`` was stopped is never answered by
-the old handshake. An answering side also keeps its answer data through its
-own reset, because the requester can still take an acknowledge that it
-synchronized before its view of that reset fell.
+handshakes allow for this, so a request that was withdrawn and raised again
+while ``pclk`` was stopped is never answered by the old handshake:
+
+* The ``pclk`` side does a register write, applies a command or raises a
+  register acknowledge no earlier than the third edge after it took the
+  request, and only while the request is still high.
+* A ``pclk`` side that has taken a command, snapshot or register request
+  shows it to the requester until it has seen the request low, and the
+  requester raises no new request before then. A snapshot lane is held for
+  four ``seq_clk`` cycles with the acknowledge low before the request rises.
+* An answering side keeps its answer data through its own reset, because the
+  requester can still take an acknowledge that it synchronized before its
+  view of that reset fell. After its own reset it takes no request that is
+  still high until it has seen it low.
 
 PIPE ports (south edge, ``pclk``)
 ---------------------------------
@@ -816,9 +823,9 @@ A microword with ``SNAP_REQ`` asks the ``pclk`` domain for the newest history
 entry of one lane with a four-phase handshake. The entry is copied in one
 ``pclk`` cycle, which also raises the acknowledge, and held until the request
 falls, so it always comes from a single ordered set, while the lane's history
-goes on updating. A request raised while the acknowledge of an earlier one is
-still high waits until it falls, which also holds off a request raised after
-a ``seq_clk`` reset until the ``pclk`` domain has let go of one from before. ``SNAP_LO``
+goes on updating. The request rises once the acknowledge has been low for
+four cycles after ``SNAP_REQ``, which also holds off a request raised after a
+``seq_clk`` reset until the ``pclk`` domain has let go of one from before. ``SNAP_LO``
 is symbols 6 to 9 (``HIST_C``) and ``SNAP_HI`` is ``{rate identifier, lane,
 link, 4'b0, type}``. "Snapshot done" is cleared by ``SNAP_REQ`` and set once
 the snapshot is in ``SNAP_LO`` and ``SNAP_HI`` and the acknowledge has fallen.
