@@ -64,7 +64,9 @@ module snipe_seq_command (
   // or not. It may have taken one before pclk stopped, and would otherwise
   // answer it to our next request once pclk runs again. While the pclk domain
   // is in reset the handshake is abandoned and new commands are dropped
-  // without an overrun.
+  // without an overrun. The pclk side leaves its reset holding the request
+  // that was high then, so a command accepted while it still shows one waits
+  // in HOLD with the request low until it has let go.
   assign cmd_busy = (cmd_phase_q != IDLE);
   assign cmd_accept = cmd_issue & pclk_ready & ~cmd_busy;
   assign cmd_overrun = cmd_issue & pclk_ready & cmd_busy;
@@ -76,7 +78,14 @@ module snipe_seq_command (
     end else begin
       case (cmd_phase_q)
         IDLE: begin
-          if (cmd_accept) begin
+          if (cmd_accept && (cmd_ack_sync || cmd_taken_sync)) begin
+            cmd_phase_next = HOLD;
+          end else if (cmd_accept) begin
+            cmd_phase_next = REQUEST;
+          end
+        end
+        HOLD: begin
+          if (!cmd_ack_sync && !cmd_taken_sync) begin
             cmd_phase_next = REQUEST;
           end
         end
