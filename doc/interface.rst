@@ -772,8 +772,9 @@ the reset, acknowledged or not, which takes a running ``pclk`` or a ``pclk``
 reset. No new request meets the handshake of a command from before the
 reset, and a command issued meanwhile sets ``CMD_OVERRUN``.
 
-The ``pclk`` domain applies a command on the next boundary of its shared
-transmit block counter, on every lane at once, and raises the acknowledge at
+The ``pclk`` domain applies a command on the first boundary of its shared
+transmit block counter that comes at least two ``pclk`` cycles after it has
+taken the command, on every lane at once, and raises the acknowledge at
 least two ``pclk`` cycles after that. Status bits that the command changes
 have changed by then, and the acknowledge passes through the same condition
 register as the status, so once busy is clear the conditions show the new

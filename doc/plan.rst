@@ -193,7 +193,9 @@ Central pclk command stage
 The command request from ``seq_clk`` is synchronized once, here, and not in
 each slice. The stage forwards the held command to all slices through the
 same number of ``pclk`` registers, and the addressed slices apply it at the
-next block boundary of the shared counter. The stage raises one acknowledge
+first block boundary of the shared counter at least two cycles after the
+capture, when the stage's view of ``seq_clk`` is no longer one from before a
+``pclk`` stop. The stage raises one acknowledge
 at least two ``pclk`` cycles after the slices have changed their status bits.
 With a synchronizer in each slice, a request that reaches lane 15 some 200 ps
 after lane 0 would resolve one cycle later in about one command of five, and
