@@ -1055,7 +1055,7 @@ Resets of one domain
    * - Reset
      - What it does
    * - ``seq_rst_n``
-     - The sequencer halts with the program counter at 0. Timers expire, flags, loop counter, conditions and snapshot registers clear, ``ACTIVE_LANES`` returns to ``0xFFFF`` and ``PRESCALE`` and ``TIMER*`` to their reset values. A command or snapshot request in progress falls, and the ``pclk`` domain ends its side of the handshake. Lane state, transmit patterns and the link outputs are kept. Register accesses to ``seq_clk`` addresses get an error until the domain is released.
+     - The sequencer halts with the program counter at 0. Timers expire, flags, loop counter, conditions and snapshot registers clear, ``ACTIVE_LANES`` returns to ``0xFFFF`` and ``PRESCALE`` and ``TIMER*`` to their reset values. A command or snapshot request in progress falls, and the ``pclk`` domain ends its side of the handshake. A command that the ``pclk`` domain has already taken may still be applied. Lane state, transmit patterns and the link outputs are kept. Register accesses to ``seq_clk`` addresses get an error until the domain is released.
    * - ``pclk_rst_n``
      - Every lane sends electrical idle, status, history and counters clear, the deskew restarts unaligned, ``dll_rx_valid`` and ``dll_tx_ready`` go low, ``pipe_rate``, ``dll_link_up`` and ``dll_link_rate`` go to 0, all lanes become active and ``SKP_INTERVAL`` returns to 370. A command in progress is dropped and busy clears. Register accesses to ``pclk`` addresses get an error until the domain is released.
    * - ``cfg_rst_n``
