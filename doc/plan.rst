@@ -1118,6 +1118,26 @@ pass, with 99.03% of lines and 98.27% of branches covered, and the mutant
 draws give 30 of 30 and 20 of 20 (default), 28 of 30 and 20 of 20 (seed 1)
 and 29 of 30 and 20 of 20 (seed 2).
 
+For release 1.3 the RTL changes for failing bench checks once more:
+
+* The handshakes between ``pclk`` and the other domains allow for the two
+  edges after a ``pclk`` restart on which the ``pclk`` side still sees the
+  request and the other domain's reset as they were before the stop
+  (interface specification, Clocks and resets). The ``pclk`` command stage
+  and register side return a taken level, writes, command applies and
+  register acknowledges come on the third edge after a request is taken at
+  the earliest, a snapshot lane waits four cycles with the acknowledge low,
+  and answering sides keep their answer data and leave their own reset
+  waiting for the request to fall.
+* The deskew keeps a kind with each marker and aligns on the first kind
+  that every active lane has noted (section Deskew and its read
+  controller).
+
+The receive latency stays 6 pclk cycles. At the changed RTL the bench's runs
+pass, with 99.48% of lines and 98.89% of branches covered, and the mutant
+draws give 30 of 30 and 20 of 20 (default), 27 of 30 and 20 of 20 (seed 1)
+and 29 of 30 and 20 of 20 (seed 2).
+
 References
 ----------
 
