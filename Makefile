@@ -257,9 +257,9 @@ check-scan-shift:
 check-slvt-share:
 	scripts/slvt_share $(BUILD)/final.odb
 check-floorplan-placed:
-	PLACED_DB=$(BUILD)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	RELEASE=$(CLOCK_RELEASE) PLACED_DB=$(BUILD)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 check-floorplan-routed:
-	PLACED_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	RELEASE=$(CLOCK_RELEASE) PLACED_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # The scan shift and SLVT checks must fail on a database with a chain whose
 # scan enable is tied low, and on one with 40% of its cells swapped to SLVT.

@@ -4,13 +4,34 @@ source flow/settings.tcl
 set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "build/flow/5_place.odb"}]
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "build/flow/2_floorplan.odb"}]
 
+# A miss listed in signoff/pending as floorplan_ITEM stays open, and a
+# release (RELEASE=1) allows none. A row whose item passes must go.
+set pending_rows {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^floorplan_(\S+)\s+\S} $line -> row]} {
+      lappend pending_rows $row
+    }
+  }
+  close $handle
+}
+
 set passed 0
 set failed 0
+set open_items 0
 proc result {ok item detail} {
-  global passed failed
-  if {$ok} {
+  global passed failed open_items pending_rows
+  set listed [expr {[lsearch -exact $pending_rows $item] >= 0}]
+  if {$ok && $listed} {
+    incr failed
+    puts "FAIL $item: $detail, but signoff/pending lists floorplan_$item: remove the row"
+  } elseif {$ok} {
     incr passed
     puts "PASS $item: $detail"
+  } elseif {$listed} {
+    incr open_items
+    puts "OPEN $item: $detail (signoff/pending)"
   } else {
     incr failed
     puts "FAIL $item: $detail"
@@ -449,5 +470,9 @@ result [expr {$port > 0 && [llength $chain_errors] == 0}] scan_chains \
   "$port chains ([join $summary {, }]) [lrange $chain_errors 0 4]"
 result [expr {$chained == $scan_flops}] scan_coverage "$chained of $scan_flops scan flops on chains"
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $open_items open"
+if {$open_items > 0 && [info exists ::env(RELEASE)] && $::env(RELEASE) == 1} {
+  puts "a release allows no open item"
+  exit 1
+}
 exit [expr {$failed > 0}]
