@@ -53,16 +53,16 @@ puts [format "Synthesized area: cells %.1f um2, macros %.1f um2" $cell_area $mac
 
 # Outline
 # The die is exactly twice as wide as tall and the core is inset by
-# core_margin. Its height was chosen at RTL freeze so that cells and macros
-# filled 54% of the core, and it stays there for later RTL changes (release
-# 1.1's clock gates grew the synthesized area by one row's worth).
+# core_margin at the south and north edges and core_margin_x at the west and
+# east edges. Its height was chosen at RTL freeze so that cells and macros
+# filled 54% of the core, and it stays there for later RTL changes.
 set row_height 0.27
 set best_rows [expr {round(($frozen_die_height - 2 * $core_margin) / $row_height)}]
 set core_height [expr {$best_rows * $row_height}]
 set die_height [expr {2 * $core_margin + $core_height}]
 set die_width [expr {$aspect_ratio * $die_height}]
-set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
-set core_x0 $core_margin
+set core_width [expr {floor(($die_width - 2 * $core_margin_x) / $site_width) * $site_width}]
+set core_x0 $core_margin_x
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]

@@ -18,6 +18,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 set target_utilization 0.54
 set aspect_ratio 2.0
 set core_margin 2.16
+# The core reaches nearer the west and east edges, which hold only pins, so
+# that the cells of the release-1.3 RTL fill 54% of it inside the frozen die.
+set core_margin_x 1.08
 # The outline that 54% of the frozen RTL gave, held since RTL freeze
 set frozen_die_height 114.75
 set macro_halo 2.0
