@@ -1133,6 +1133,12 @@ For release 1.3 the RTL changes for failing bench checks once more:
   that every active lane has noted (section Deskew and its read
   controller).
 
+These changes add 148 um² of cells, which would put the starting
+utilization at 55.24% of the frozen core. The die stays as it is, and the
+core now reaches within 1.08 um of the west and east die edges, which carry
+only pins, so it is 227.34 x 110.43 um and the starting utilization is
+54.71%.
+
 The receive latency stays 6 pclk cycles. At the changed RTL the bench's runs
 pass, with 99.48% of lines and 98.89% of branches covered, and the mutant
 draws give 30 of 30 and 20 of 20 (default), 27 of 30 and 20 of 20 (seed 1)
