@@ -11,18 +11,19 @@ speed-change and margining tables from two microcode SRAMs, and a register
 port on `cfg_clk` loads the microcode and reads results. The block is taken
 from SystemVerilog to an ASAP7 layout (SS, 0.63 V, 100 C).
 
-![Floorplan of the final database: cells colored by unit, the SRAMs and the top's M7 bands](runs/release_1_2_floorplan.png)
+![Floorplan of the final database: cells colored by unit, the SRAMs and the top's M7 bands](runs/release_1_3_floorplan.png)
 
-The floorplan of release 1.2's final database, drawn by `make floorplan-image`
-in the release-1.2 folder. Light and dark blue are the even and odd lane
+The floorplan of release 1.3's final database, drawn by `make floorplan-image`
+in the release-1.3 folder. Light and dark blue are the even and odd lane
 slices, purple the deskew logic, green the rest of the `pclk` core, orange
 the sequencer, dark orange the condition unit, yellow the results unit, red
-the register port and magenta the clock controllers. Grey marks the 9,790
+the register port and magenta the clock controllers. Grey marks the «GREY»
 buffers that repair, the clock tree and hold fixing added. The 19 SRAMs are
 dark grey, and the 24 hatched stripes are the M7 bands that the top level
-keeps. Routing, fill and taps are not drawn; `runs/release_1_2.png` shows the
-routed layout. The floorplans of releases 1.0 and 1.1 are
-`runs/release_1_floorplan.png` and `runs/release_1_1_floorplan.png`.
+keeps. Routing, fill and taps are not drawn; `runs/release_1_3.png` shows the
+routed layout. The floorplans of releases 1.0, 1.1 and 1.2 are
+`runs/release_1_floorplan.png`, `runs/release_1_1_floorplan.png` and
+`runs/release_1_2_floorplan.png`.
 
 Releases are named by commit; the repository keeps no tags.
 
@@ -32,42 +33,45 @@ Releases are named by commit; the repository keeps no tags.
 | 1.0.1 | 3271d33 | Release 1.0's layout; new timing models and clock report | `runs/release_1_0_1.rst` |
 | 1.1 | 1aee41e | Power release: SRAM clock gates, new layout and views | `runs/release_1_1.rst` |
 | 1.2 | a465533 | Repairs: EIEOS by rate, deskew markers, lane adds, results access, reset views, `scan_en` timing; new layout and views | `runs/release_1_2.rst` |
+| 1.3 | «COMMIT» | Repairs: handshakes across resets and `pclk` stops, deskew markers that only some lanes receive; wider core; new layout and views | `runs/release_1_3.rst` |
 
-**Release 1.2 is signed off** and is the one to use. It is commit a465533,
-and its record is `runs/release_1_2.rst`.
+**Release 1.3 is «SIGNED»** and is the one to use. It is commit «COMMIT»,
+and its record is `runs/release_1_3.rst`.
 
-- It repairs the RTL and the constraints where release 1.1 broke the
-  specification or the requirements:
-  - each lane sends the EIEOS of its rate (8, 16 or 32 GT/s), no longer the
-    64 GT/s form at every rate;
-  - the deskew pairs the same marker on every lane when two markers come
-    closer together than the lane skew, with no added latency;
-  - a `LANE_ENABLE` that adds lanes restarts alignment from new markers and
-    delivers no stale word;
-  - a results-memory access that sequencer writes hold off ends with an
-    error after 16 cycles, so the register port is never held;
-  - each domain sees another domain's reset through a register of its own
-    clock, and a short reset pulse never shows a domain as ready early;
-  - `scan_en` is timed in shift and capture, through a placed buffer tree.
+- It repairs the RTL where release 1.2 broke the interface specification or
+  the requirements:
+  - a register read that a `pclk` or `seq_clk` reset cuts after the answer
+    returns the register or an error with `ERRORS[1]`, never a wrong value;
+  - after a `seq_clk` or `cfg_clk` reset while `pclk` is stopped, no command,
+    snapshot or register access is answered by the handshake from before the
+    reset, and a command issued meanwhile is applied or dropped with
+    `CMD_OVERRUN`;
+  - the deskew aligns on the first kind of marker (EIEOS, SDS, other) that
+    every active lane has written, so an EIEOS that only some lanes receive
+    no longer pairs with the next marker of the others.
+- The repairs add 148 um2 of cells. The die stays as it was frozen, and the
+  core now reaches within 1.08 um of the west and east die edges, so the
+  starting utilization stays near 54%.
 - Every stage, from synthesis to GDS, ran with the RTL, constraints and flow
-  of commit a03ef03. The later commits up to a465533 change the bench, the
-  reference model, the sign-off configuration's crossing list, documents and
-  the record. A run of its own (`make record`) wrote `runs/signoff.csv`, and
-  `make release` at a465533, in the same folder, rebuilt nothing and ended in
-  **`SIGNOFF PASS`** under the release bars.
-- The figures in the table below are release 1.2's unless a row names
+  of commit «FLOWCOMMIT». A run of its own (`make record`) wrote
+  `runs/signoff.csv`, and `make release` at «COMMIT» «RELEASE_RESULT».
+- No ECO or metal-change script was needed for release 1.2 or 1.3, so none
+  is in the tree.
+- The figures in the table below are release 1.3's unless a row names
   another run.
 
-Releases 1.0 (commit 9c13183), 1.0.1 (commit 3271d33, its views) and 1.1
-(commit 1aee41e) stay buildable from their own commits. A rebuild of 9c13183 from an empty
+Releases 1.0 (commit 9c13183), 1.0.1 (commit 3271d33, its views), 1.1
+(commit 1aee41e) and 1.2 (commit a465533) stay buildable from their own
+commits. A rebuild of 9c13183 from an empty
 folder repeated release 1.0's layout and passed sign-off under the release
 bars (`runs/release_1_0_1.rst`).
 
 The RTL is frozen at commit f7385d2 (`doc/plan.rst`, section RTL freeze); a
 later RTL change needs a reason from a report, a review or a failing test.
-Releases 1.1 and 1.2 changed it for such reasons, which that section lists.
-The outline that the 54% starting utilization gave is 229.50 x 114.75 um
-(die), which the locked limits hold as a goal (at most 26,336 um2).
+Releases 1.1, 1.2 and 1.3 changed it for such reasons, which that section
+lists. The outline that the 54% starting utilization gave is 229.50 x
+114.75 um (die), which the locked limits hold as a goal (at most
+26,336 um2). Since release 1.3 the core is 227.34 x 110.43 um.
 
 ## Targets and results
 
@@ -156,21 +160,21 @@ content of its inputs changes.
   - Placement adds 862 of them, the tree stage 4,393 and its shift-mode
     session 320, global route 4 and its shift-mode session 381.
   - No stage aims at this count yet.
-- A deskew marker that only some lanes write (an EIEOS seen only by the
-  lanes that gained block lock first) can open the marker window. If the
-  other lanes write their next marker inside that window, the lanes pair
-  different markers until the marker check finds it, counts a realign event
-  and waits for new markers (interface specification, Receive path and
-  deskew). Release 1.1 aligned that case on each lane's newest marker, which
-  in turn paired markers closer together than the skew wrongly. No rule
-  handles both cases without holding words back beyond the 7-cycle latency.
-- A reset view holds its value while its own clock is stopped, so after a
-  restart its domain acts on the old value for up to two edges. One narrow
-  case follows, found by reasoning and not simulated: if `pclk` stops within
-  about two cycles of a register access, the access times out, `cfg_rst_n`
-  is pulsed and a new `pclk` access starts while `pclk` is still stopped,
-  then the old access's acknowledge from `pclk` can answer the new one, and
-  a write could be done twice.
+- Two copies of one ordered set that some lanes receive only in part, such
+  as two EIEOS in a row of which some lanes get only the second, have the
+  same marker kind, so the lanes can pair different copies. The words are
+  identical, and the marker check counts a realign event at the next marker
+  that the lanes do not write together (interface specification, Receive
+  path and deskew). No bench case sends that stream, and of the kind
+  priorities only EIEOS before other is tested.
+- The bench reaches the handshake races of release 1.3 (resets and `pclk`
+  stops at chosen edges) by sweeping fixed offsets from the ports. On the RTL
+  of release 1.2 the sweeps hit the races (for example 99 of 121 reset
+  offsets in the `SKP_INTERVAL` read race), but on the repaired RTL a hit and
+  a miss look the same, and a later change of handshake latency could move a
+  window out of its sweep. The `seq_reset` and `pclk_reset` runs switch the
+  transmit checker off for their handshake rounds, and an older mid-access
+  read in `pclk_reset` still accepts zero without an error.
 - Register banks are not gated. The lane histories would save about
   2.7 mW (`runs/power_1.rst`).
 - The SRAM clock pins are level with their registers or up to 28.7 ps ahead
@@ -186,15 +190,7 @@ content of its inputs changes.
   flow's own shift-mode timing does not see the gated SRAM clock pins; the
   sign-off command times them (release 1.1: slack passed in every mode and
   corner), and the clock report holds SE at 0 to measure them.
-- Three mutants survive on release 1.2's RTL and bench (bench at b3b7086),
-  each within its draw's bar. Seed 1's mutant 8 is lane 8's write gate with
-  its clock inverted, which writes the same word half a cycle earlier, and no
-  zero-delay simulation tells that apart. Seed 1's mutant 14 is the microcode
-  SRAM's `read_q` stuck at 1, which re-reads the port's last address in idle
-  cycles whose read data nothing uses. Seed 2's mutant 23 is the `pclk`
-  domain's view of `cfg_rst_n` without the reset of its raw copy. It falls
-  one `pclk` edge later, which changes only whether a write in flight at a
-  `cfg_clk` reset takes effect, and the specification allows either.
+- «MUTANTS_SURVIVE»
 - The timing models agree with flat timing only at the loads and slews of
   the hand-off SDC and near them. Away from the hand-off loads they were
   checked once, on a tree-stage database, within 1 ps up to 40 fF. Their
