@@ -190,7 +190,19 @@ content of its inputs changes.
   flow's own shift-mode timing does not see the gated SRAM clock pins; the
   sign-off command times them (release 1.1: slack passed in every mode and
   corner), and the clock report holds SE at 0 to measure them.
-- «MUTANTS_SURVIVE»
+- Four mutants survive on release 1.3's RTL and bench, each within its
+  draw's bar (`--only coverage,mutants --seed N`). Seed 1's mutant 8 is lane
+  8's write gate with its clock inverted, which writes the same word half a
+  cycle earlier, and no zero-delay simulation tells that apart. Seed 1's
+  mutant 14 is the microcode SRAM's `read_q` stuck at 1, which re-reads the
+  port's last address in idle cycles whose read data nothing uses. Seed 1's
+  mutant 15, new in this draw, is bit 2 of lane 6's history count stuck at
+  0. The count stops at `HISTORY_DEPTH`, 2, so that bit is never 1 and the
+  mutant is equivalent; sign-off's proof did not settle it. Seed 2's mutant
+  23 is the `pclk` domain's view of `cfg_rst_n` without the reset of its raw
+  copy. It falls one `pclk` edge later, which changes only whether a write in
+  flight at a `cfg_clk` reset takes effect, and the specification allows
+  either.
 - The timing models agree with flat timing only at the loads and slews of
   the hand-off SDC and near them. Away from the hand-off loads they were
   checked once, on a tree-stage database, within 1 ps up to 40 fF. Their
