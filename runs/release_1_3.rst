@@ -1,0 +1,101 @@
+release-1.3: handshakes across resets and clock stops, deskew markers by kind
+============================================================================
+
+Release 1.3 is commit RELEASE_COMMIT. It repairs three faults of release 1.2's RTL and
+lays the design out once more, by a new run from synthesis. Each repair came
+with bench checks that fail on release 1.2's RTL (commit d8d3255) and pass
+now. No ECO or metal-change script was written for release 1.2 or 1.3, so
+none stays in the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in release 1.2
+     - Cause
+     - Repair
+   * - A ``pclk`` register read that ``pclk_rst_n`` cut after the answer
+       returned zero without an error (``pclk_reset`` run: 13 of 27 reset
+       edges on d8d3255)
+     - The ``pclk`` side cleared its read data on the first reset edge,
+       while the port still took the acknowledge that it had synchronized
+       before its view of the reset fell
+     - The ``pclk`` register side and the snapshot stage keep their answer
+       data through their reset and when the request falls, as the
+       ``seq_clk`` bridge did (3b3f995, 7d26ba4)
+   * - After a ``seq_clk`` or ``cfg_clk`` reset while ``pclk`` was stopped,
+       an old command, snapshot or register handshake answered the new
+       request: a command lost, a snapshot of the old lane, a register read
+       of zero or of another register
+     - Since release 1.2 each view and request synchronizer is a register of
+       the observer's clock, so after a restart the ``pclk`` side acted for
+       two edges on the request and view from before the stop
+     - The ``pclk`` command stage and register side return a taken level,
+       and the requester raises no new request until it is low; writes,
+       command applies and register acknowledges come no earlier than the
+       third edge after the ``pclk`` side takes a request; the sequencer
+       holds a snapshot lane four cycles with the acknowledge low; each
+       answering side leaves its own reset waiting for the request to fall
+       (3b3f995, 5c11f56, a664e24)
+   * - An EIEOS that only lanes 0 to 7 received paired with the first word
+       after the next SKP on lanes 8 to 15, and nothing was delivered until
+       the SDS
+     - Each lane held the first marker in the window, of any kind
+     - Each lane notes its first marker and its first later one of another
+       kind (EIEOS, SDS, other), and the controller aligns on the first kind
+       that every active lane has noted (3b3f995)
+
+The handshake repair took three rounds. Probe simulations of the handshake
+modules alone, outside the bench, found after the first round that a
+request still in ``pclk``'s synchronizer when ``pclk`` stopped was taken on
+the stale edges, and that a short ``pclk`` or ``seq_clk`` reset let the
+answering side take the old request again and overwrite its held answer.
+The second round's answering side left its reset holding the old request,
+and a probe found that a short ``pclk`` reset followed by a ``pclk`` stop
+then left command busy set for good; the third round makes a command wait
+with its request low in that case. The bench has a check for each of these.
+
+Bench checks
+------------
+
+Each check below was run on the RTL of d8d3255 with the new bench, where it
+fails, and passes on release 1.3's RTL (``signoff run --only bench``, 18 of 18
+items, every run BENCH PASS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (run)
+     - On d8d3255
+   * - Deskew: EIEOS on lanes 0 to 7 alone, then SKP, TS1, SDS and data on
+       every lane, lanes 8 to 15 0 to 3 words behind or 1 to 3 ahead
+       (``snapshot``)
+     - EIEOS words beside TS1 words, a realign event, nothing until the SDS
+   * - EIEOS and other markers that complete in the same cycle (``snapshot``)
+     - passes there; it failed on a copy of the controller with the kind
+       priority reversed
+   * - ``LINK`` reads cut by ``pclk_rst_n`` at 27 offsets (``pclk_reset``)
+     - 4 reads return zero without an error
+   * - ``SKP_INTERVAL`` read of 0x055 cut by a 50 ps ``pclk_rst_n`` pulse at
+       121 offsets (``pclk_reset``)
+     - 99 return 0x172 (the value after the reset) without an error
+   * - Commands in both orders after a ``seq_rst_n`` pulse with ``pclk``
+       stopped in mid-handshake (``seq_reset``)
+     - the second command neither applied nor dropped with ``CMD_OVERRUN``
+   * - Snapshots of lane 12 after a ``seq_rst_n`` pulse with ``pclk`` stopped,
+       19 and 51 offsets (``seq_reset``)
+     - lane 3's entry (41 of 51)
+   * - ``PRESCALE`` read cut by a 50 ps ``seq_rst_n`` pulse at 81 offsets
+       (``seq_reset``)
+     - 59 return the value after the reset without an error
+   * - Accesses after a ``cfg_rst_n`` pulse with ``pclk`` stopped, 56
+       attempts, and ``LINK`` reads with ``pclk`` restarting 0.3 to 4.7 ns
+       before the request, 45 attempts (``pclk_stop``)
+     - reads of zero and a write without effect, all without an error
+   * - Commands issued while ``pclk`` is stopped just after a short
+       ``pclk_rst_n`` pulse, 70 attempts (``pclk_reset``)
+     - passes there; on the second repair round (5c11f56) busy stayed set
+       in 8 of 70
+
+The sweeps reach each race from the ports at fixed offsets. On the repaired
+RTL an attempt inside a race window and one outside look the same, so the
+hit counts come from the failing RTL.
