@@ -99,3 +99,64 @@ items, every run BENCH PASS).
 The sweeps reach each race from the ports at fixed offsets. On the repaired
 RTL an attempt inside a race window and one outside look the same, so the
 hit counts come from the failing RTL.
+
+How it was built
+----------------
+
+The first run (release-1.3a) started from synthesis with the RTL of a664e24
+and the flow of release 1.2 in its own build folder. Synthesis gave 148 um²
+more cells than release 1.2 (14,401.5 against 14,253.0 um²; 13,951 flops
+against 13,768), nearly all of it the deskew's second marker and its address
+mux. CI's floorplan check then failed on the globally placed database:
+
+.. code-block:: text
+
+   FAIL utilization: 55.24% at floorplan, target 54%
+
+The die is fixed since RTL freeze and the locked limits hold it to
+26,336 um², so it can't grow. Its west and east edges carry only pins, and
+the core was inset by 2.16 um on every side. The core now reaches within
+1.08 um (20 sites) of those two edges (floorplan-x, 44b8bc1), which makes
+it 227.34 x 110.43 um. The second run (release-1.3) started from the same
+synthesis in a new folder:
+
+.. code-block:: text
+
+   PASS utilization: 54.71% at floorplan, target 54%
+
+with the other 31 floorplan items passing. The first run had reached
+detailed routing (global route: no overflow, setup +31.4 ps and hold
++10.4 ps after repair; 2,692 markers in the second pass) and was stopped
+there, since its layout could not be released and two detailed routes do not
+fit in the machine's memory side by side. The floorplan check also learned to
+report a miss listed in ``signoff/pending`` as open, and to fail it under
+``make release``; that row was listed while the first run stood and was
+taken out again once the wider core met the target.
+
+Stages of release-1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Placement, func SS
+     - seq_clk +202.4 ps, pclk +17.9 ps, hold +5.1 ps (FF)
+   * - Global route
+     - no overflow; setup -22.6 ps before repair, +18.3 ps and hold
+       +9.3 ps after
+   * - Detailed route markers after each pass
+     - 17,473, 3,067, 2,140, 68, 3, 2, 2, none
+   * - Routed and extracted, before the ECO
+     - setup -116.6 ps, hold +3.9 ps
+   * - ECO
+     - 30 cells to SL (release 1.2: 143), setup +16.7 ps, hold +3.9 ps
+   * - Final
+     - 92,046 cells, 5,775 hold buffers, 1,181 SLVT cells, 65%
+       utilization, 614,817 um of wire
+
+29 of the 30 swapped cells lie in lane 3's history and descrambler logic
+and one in lane 4's (``7_eco_swaps.txt``). The hold buffers come from
+placement (842), the tree stage (4,273) and its shift-mode session (281), and
+global route (24) and its shift-mode session (358). The wider core left
+release 1.2's 5,969 at 5,775, under release 1.0's 5,784.
