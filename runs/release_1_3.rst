@@ -116,7 +116,7 @@ mux. CI's floorplan check then failed on the globally placed database:
 The die is fixed since RTL freeze and the locked limits hold it to
 26,336 um², so it can't grow. Its west and east edges carry only pins, and
 the core was inset by 2.16 um on every side. The core now reaches within
-1.08 um (20 sites) of those two edges (floorplan-x, 44b8bc1), which makes
+1.08 um (20 sites) of those two edges (commit 44b8bc1), which makes
 it 227.34 x 110.43 um. The second run (release-1.3) started from the same
 synthesis in a new folder:
 
