@@ -239,3 +239,23 @@ FF, and area is standard-cell area over the core. Times are in ps.
      - none; DRC clean
      - 12,720 um2 of cells
      - `release_1_2.rst`
+   * - release-1.3a
+     - a664e24 (RTL), flow as release 1.2
+     - stopped in detailed routing (second pass, 2,692 markers); CI's floorplan check failed on the starting utilization, 55.24%
+     - +31.4 (global route, after repair)
+     - 0
+     - +10.4 (global route)
+     - 0
+     - n/a
+     - 14,401.5 um2 synthesized
+     - `release_1_3.rst`
+   * - release-1.3
+     - 44b8bc1 (every stage from synthesis), 6b9b8be (record and release sign-off)
+     - ``make final`` at 44b8bc1, ``make record``, then ``make release`` at 6b9b8be in the same folder (136.2 mW; 92,046 cells; 5,775 hold buffers), views and their checks
+     - +16.7 (sign-off, func SS)
+     - 0
+     - +8.0 (sign-off, FF)
+     - 0
+     - none; DRC clean
+     - 12,868 um2 of cells
+     - `release_1_3.rst`

@@ -1,7 +1,7 @@
 release-1.3: handshakes across resets and clock stops, deskew markers by kind
 ============================================================================
 
-Release 1.3 is commit RELEASE_COMMIT. It repairs three faults of release 1.2's RTL and
+Release 1.3 is commit 6b9b8be. It repairs three faults of release 1.2's RTL and
 lays the design out once more, by a new run from synthesis. Each repair came
 with bench checks that fail on release 1.2's RTL (commit d8d3255) and pass
 now. No ECO or metal-change script was written for release 1.2 or 1.3, so
@@ -160,3 +160,120 @@ and one in lane 4's (``7_eco_swaps.txt``). The hold buffers come from
 placement (842), the tree stage (4,273) and its shift-mode session (281), and
 global route (24) and its shift-mode session (358). The wider core left
 release 1.2's 5,969 at 5,775, under release 1.0's 5,784.
+
+Sign-off
+--------
+
+``make record`` (``signoff run --record``) on that layout, at commit 0774ba8
+(the bench, RTL and flow as released), wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  crossings    16 of 16 items passed
+   PASS  bench        18 of 18 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  clocks       21 of 21 items passed
+   SIGNOFF PASS snipe_ltssm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Commit 6b9b8be holds the record. ``make release`` at 6b9b8be, in the same
+folder, rebuilt nothing (every stage stamp matched) and ran ``signoff run
+--release`` and the own checks with ``CLOCK_RELEASE=1``:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed
+   PASS  crossings    16 of 16 items passed
+   PASS  power        6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  clocks       21 of 21 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS snipe_ltssm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``report.json`` has ``"release": true``. Every own check passed: the reset X
+check, the reset view check, the clock pulses, the clock report, the
+floorplan check on the placed and on the final database (32 of 32 each, none
+open), the scan shift through all 48 chains and the SLVT share (1.3% of
+92,046 cells). The clock report puts every domain's nominal mean inside 320
+to 350 ps in func and capture at SS (``seq_clk`` 349.3, ``pclk`` 347.3,
+``cfg_clk`` 329.0 ps in func), skew at most 43.1 ps (``pclk``, SS), and all
+17 gated SRAM clock pins behind their own gates. The ``seq_clk`` mean is
+0.7 ps under the window's top.
+
+Views: ``make views`` wrote the 22 files, ``make compare-models`` and ``make
+check-abstract`` (83 of 83) passed, and ``make check-handoff-sdc`` passed on the release run's report. Each demo target
+(``reset-views-demo``, ``clock-report-demo``, ``own-checks-demo``,
+``check-floorplan-demo``, ``check-abstract-demo``, ``check-handoff-sdc-demo``,
+``floorplan-image-demo``, ``compare-models-demo``) saw its check fail on its
+broken input, as it must. CI (``.ci/run`` from a clean clone with an empty
+HOME) passed at 0774ba8 in 16.0 minutes, at low priority beside the detailed
+route.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-1.2
+     - release-1.3
+   * - Setup slack, worst (SS)
+     - +15.3 ps
+     - +16.7 ps
+   * - Hold slack, worst (FF)
+     - +10.1 ps
+     - +8.0 ps
+   * - Power at TT, workload run
+     - 135.91 mW
+     - 136.18 mW
+   * - Static IR drop, worst rail
+     - 1.48%
+     - 1.64%
+   * - Core, starting utilization
+     - 225.18 x 110.43 um, 54.65%
+     - 227.34 x 110.43 um, 54.71%
+   * - Placed cells, cell area
+     - 90,989, 12,720 um2
+     - 92,046, 12,868 um2
+   * - Hold buffers
+     - 5,969
+     - 5,775
+   * - Synthesized cells, registers
+     - 87,782, 13,825
+     - 88,980, 14,008
+   * - Timed endpoints, exceptions
+     - 118,247, 39
+     - 119,711, 39
+   * - Wire length
+     - 602,881 um
+     - 614,817 um
+   * - Coverage, lines and branches
+     - 99.03%, 98.27%
+     - 99.48%, 98.89%
+   * - Mutants, default, seed 1, seed 2
+     - 30/30 20/20, 28/30 20/20, 29/30 20/20
+     - 30/30 20/20, 27/30 20/20, 29/30 20/20
+   * - Throughput, latency (bench)
+     - 512 bits per cycle, 6 cycles
+     - 512 bits per cycle, 6 cycles
+
+Seed 1's new survivor (mutant 15, a bit of lane 6's history count stuck at
+0) is equivalent: the count stops at 2. The survivors are listed in the
+README's open items.
+
+Open
+----
+
+- 92,046 placed cells against the requirements' figure of about 50,000
+  (README, Open items).
+- Two identical copies of one ordered set that some lanes receive only in
+  part can still pair different copies, followed by a realign event; no
+  bench case sends that stream.
+- The bench's race sweeps show their hits only on the failing RTL.
+- No power report ran before routing, as in release 1.2.

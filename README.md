@@ -17,7 +17,7 @@ The floorplan of release 1.3's final database, drawn by `make floorplan-image`
 in the release-1.3 folder. Light and dark blue are the even and odd lane
 slices, purple the deskew logic, green the rest of the `pclk` core, orange
 the sequencer, dark orange the condition unit, yellow the results unit, red
-the register port and magenta the clock controllers. Grey marks the «GREY»
+the register port and magenta the clock controllers. Grey marks the 9,684
 buffers that repair, the clock tree and hold fixing added. The 19 SRAMs are
 dark grey, and the 24 hatched stripes are the M7 bands that the top level
 keeps. Routing, fill and taps are not drawn; `runs/release_1_3.png` shows the
@@ -33,9 +33,9 @@ Releases are named by commit; the repository keeps no tags.
 | 1.0.1 | 3271d33 | Release 1.0's layout; new timing models and clock report | `runs/release_1_0_1.rst` |
 | 1.1 | 1aee41e | Power release: SRAM clock gates, new layout and views | `runs/release_1_1.rst` |
 | 1.2 | a465533 | Repairs: EIEOS by rate, deskew markers, lane adds, results access, reset views, `scan_en` timing; new layout and views | `runs/release_1_2.rst` |
-| 1.3 | «COMMIT» | Repairs: handshakes across resets and `pclk` stops, deskew markers that only some lanes receive; wider core; new layout and views | `runs/release_1_3.rst` |
+| 1.3 | 6b9b8be | Repairs: handshakes across resets and `pclk` stops, deskew markers that only some lanes receive; wider core; new layout and views | `runs/release_1_3.rst` |
 
-**Release 1.3 is «SIGNED»** and is the one to use. It is commit «COMMIT»,
+**Release 1.3 is signed off** and is the one to use. It is commit 6b9b8be,
 and its record is `runs/release_1_3.rst`.
 
 - It repairs the RTL where release 1.2 broke the interface specification or
@@ -53,8 +53,10 @@ and its record is `runs/release_1_3.rst`.
   core now reaches within 1.08 um of the west and east die edges, so the
   starting utilization stays near 54%.
 - Every stage, from synthesis to GDS, ran with the RTL, constraints and flow
-  of commit «FLOWCOMMIT». A run of its own (`make record`) wrote
-  `runs/signoff.csv`, and `make release` at «COMMIT» «RELEASE_RESULT».
+  of commit 44b8bc1. A run of its own (`make record`) wrote
+  `runs/signoff.csv`, and `make release` at 6b9b8be, in the same folder,
+  rebuilt nothing and ended in **`SIGNOFF PASS`** under the release bars,
+  with every own check passing.
 - No ECO or metal-change script was needed for release 1.2 or 1.3, so none
   is in the tree.
 - The figures in the table below are release 1.3's unless a row names
@@ -77,27 +79,27 @@ lists. The outline that the 54% starting utilization gave is 229.50 x
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| seq_clk and pclk setup at SS, 5% OCV | 1.176 and 1.0 ns periods | +15.3 ps, routed and extracted | release-1.2 |
-| Hold at SS, TT and FF, three modes | no violation | +10.1 ps (FF) | release-1.2 |
-| Receive throughput | at least 512 bits per cycle | 512 | release-1.2, bench `test=workload` |
-| PIPE to DLL latency | at most 7 pclk cycles | 6, in every run | release-1.2, bench |
-| Coverage, all bench runs | 90% of lines and branches | 99.03% lines, 98.27% branches | release-1.2 |
-| Mutants, default draw | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | release-1.2 |
-| Mutants, seeds 1 and 2 | the same bars | 28 of 30 and 20 of 20; 29 of 30 and 20 of 20 | bench at b3b7086 with release 1.2's RTL (`--only mutants --seed`) |
-| Outline | at most 26,336 um2, width twice height | 229.50 x 114.75 um, 26,335.1 um2 | release-1.2 |
-| Starting utilization | 54% | 54.65% | release-1.2, floorplan check |
-| Scan chains | at most 600 flops, one domain each | 48 chains, longest 293; all shift | release-1.2, own checks |
-| M7 tracks kept for the top | one third | 33.5% (1,200 of 3,586) | release-1.2, floorplan check |
-| SLVT share | at most 32% of cells | 1.6% | release-1.2, own checks |
-| Insertion delay at SS, func | 320 to 350 ps nominal mean | seq_clk 340.6, pclk 332.1, cfg_clk 330.0; late derated 357.7, 348.7, 346.5 | release-1.2, clock report |
-| Insertion delay at SS, capture | 320 to 350 ps nominal mean | seq_clk 340.8, pclk 325.3, cfg_clk 326.5; late derated 357.8, 341.6, 342.9 | release-1.2, clock report |
-| Clock skew | 80 ps per domain | 67.4 ps worst (pclk, shift SS) | release-1.2, clock report |
-| Gated SRAM clock pins | each behind its own gate | 17 of 17 | release-1.2, clock report |
-| Static IR drop | 3% per rail | VDD 1.48%, VSS 1.04% | release-1.2 |
-| Routing and DRC | no marker, no violation | none, none (default draw) | release-1.2 |
-| Power at TT, workload | at most 165 mW (release 1.1's target) | 135.9 mW (release 1.0: 173.7 mW) | release-1.2 |
-| Hold buffers | at most release 1.0's 5,784 (release 1.1's target) | 5,969 (open) | release-1.2 |
-| Placed cells | about 50,000 (requirements) | 90,989, with 5,969 hold buffers (missed, see Open items) | release-1.2 |
+| seq_clk and pclk setup at SS, 5% OCV | 1.176 and 1.0 ns periods | +16.7 ps, routed and extracted | release-1.3 |
+| Hold at SS, TT and FF, three modes | no violation | +8.0 ps (FF) | release-1.3 |
+| Receive throughput | at least 512 bits per cycle | 512 | release-1.3, bench `test=workload` |
+| PIPE to DLL latency | at most 7 pclk cycles | 6, in every run | release-1.3, bench |
+| Coverage, all bench runs | 90% of lines and branches | 99.48% lines, 98.89% branches | release-1.3 |
+| Mutants, default draw | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | release-1.3 |
+| Mutants, seeds 1 and 2 | the same bars | 27 of 30 and 20 of 20; 29 of 30 and 20 of 20 | release 1.3's RTL and bench at 0774ba8 (`--only coverage,mutants --seed`) |
+| Outline | at most 26,336 um2, width twice height | 229.50 x 114.75 um, 26,335.1 um2 (core 227.34 x 110.43 um) | release-1.3 |
+| Starting utilization | 54% | 54.71% | release-1.3, floorplan check |
+| Scan chains | at most 600 flops, one domain each | 48 chains, longest 297; all shift | release-1.3, own checks |
+| M7 tracks kept for the top | one third | 33.5% (1,200 of 3,586) | release-1.3, floorplan check |
+| SLVT share | at most 32% of cells | 1.3% | release-1.3, own checks |
+| Insertion delay at SS, func | 320 to 350 ps nominal mean | seq_clk 349.3, pclk 347.3, cfg_clk 329.0; late derated 366.8, 364.7, 345.5 | release-1.3, clock report |
+| Insertion delay at SS, capture | 320 to 350 ps nominal mean | seq_clk 341.3, pclk 338.4, cfg_clk 328.7; late derated 358.3, 355.3, 345.1 | release-1.3, clock report |
+| Clock skew | 80 ps per domain | 43.1 ps worst (pclk, SS) | release-1.3, clock report |
+| Gated SRAM clock pins | each behind its own gate | 17 of 17 | release-1.3, clock report |
+| Static IR drop | 3% per rail | VDD 1.64%, VSS 1.16% | release-1.3 |
+| Routing and DRC | no marker, no violation | none, none (default draw) | release-1.3 |
+| Power at TT, workload | at most 165 mW (release 1.1's target) | 136.2 mW (release 1.0: 173.7 mW) | release-1.3 |
+| Hold buffers | at most release 1.0's 5,784 (release 1.1's target) | 5,775 | release-1.3 |
+| Placed cells | about 50,000 (requirements) | 92,046, with 5,775 hold buffers (missed, see Open items) | release-1.3 |
 
 The SRAM views are typical-only, so their timing carries a 10% derate and
 rests on an abstract model. The DRC deck samples windows of the die (review-1
@@ -146,20 +148,13 @@ content of its inputs changes.
 
 - The block handles 128b/130b framing only and cannot train a link from
   2.5 or 5 GT/s (the specification, section Scope).
-- The block has 90,989 placed cells (release 1.2, standard cells without
+- The block has 92,046 placed cells (release 1.3, standard cells without
   taps, fill and SRAMs), against the requirements' figure of about 50,000,
-  some 80% over. The specification (section Core size and history depth)
+  some 84% over. The specification (section Core size and history depth)
   gives the reason: ASAP7's cells are small, so the same logic takes near
   twice the estimated count, and `HISTORY_DEPTH` is already 2, the lowest
   depth that the requirements accept. No function is removed to reach a
   count, so this stays missed.
-- Release 1.2 has 5,969 hold buffers. Release 1.1's plan allows at most
-  release 1.0's 5,784, so this is 185 over (release 1.1: 5,991), and it
-  stays open.
-  - Most of the buffers feed scan `SI` pins.
-  - Placement adds 862 of them, the tree stage 4,393 and its shift-mode
-    session 320, global route 4 and its shift-mode session 381.
-  - No stage aims at this count yet.
 - Two copies of one ordered set that some lanes receive only in part, such
   as two EIEOS in a row of which some lanes get only the second, have the
   same marker kind, so the lanes can pair different copies. The words are
@@ -215,9 +210,9 @@ content of its inputs changes.
   command's proof did not finish.
 - The ECO stage works by threshold swaps only (setup, and slow edges).
   Hold misses on the routed layout would need new cells and wires.
-- CI (`.ci/run` from a clean clone with an empty HOME) took 15.1 minutes
-  at commit 60ae272, beside the views' demo checks, against the 20-minute
-  aim (13.4 minutes at 17224f6, 20.7 at 6af7781, 30 at be56abd beside
-  detailed routing). The flow
+- CI (`.ci/run` from a clean clone with an empty HOME) took 16.0 minutes
+  at commit 0774ba8, at low priority beside a detailed route, against the
+  20-minute aim (15.1 minutes at 60ae272, 13.4 at 17224f6, 30 at be56abd
+  beside detailed routing). The flow
   through global placement takes most of it; the sign-off RTL groups that
   run beside it end within about seven minutes.
