@@ -212,7 +212,7 @@ check-abstract`` (83 of 83) passed, and ``make check-handoff-sdc`` passed on the
 ``floorplan-image-demo``, ``compare-models-demo``) saw its check fail on its
 broken input, as it must. CI (``.ci/run`` from a clean clone with an empty
 HOME) passed at 0774ba8 in 16.0 minutes, at low priority beside the detailed
-route.
+route, and at 4ecaf8f, the record's own commit, in 12.7 minutes.
 
 Before and after
 ----------------

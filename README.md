@@ -210,9 +210,9 @@ content of its inputs changes.
   command's proof did not finish.
 - The ECO stage works by threshold swaps only (setup, and slow edges).
   Hold misses on the routed layout would need new cells and wires.
-- CI (`.ci/run` from a clean clone with an empty HOME) took 16.0 minutes
-  at commit 0774ba8, at low priority beside a detailed route, against the
-  20-minute aim (15.1 minutes at 60ae272, 13.4 at 17224f6, 30 at be56abd
-  beside detailed routing). The flow
+- CI (`.ci/run` from a clean clone with an empty HOME) took 12.7 minutes
+  at commit 4ecaf8f on an idle machine, against the 20-minute aim (16.0
+  minutes at 0774ba8 at low priority beside a detailed route, 15.1 at
+  60ae272, 30 at be56abd beside detailed routing). The flow
   through global placement takes most of it; the sign-off RTL groups that
   run beside it end within about seven minutes.
