@@ -88,9 +88,11 @@ specification describes the fixed design.
        ``seq_clk`` alone clears it, and a slice that sees the toggle change
        before the reset flag executes the stale command bus.
      - High
-     - Four-phase level handshakes with the idle phase as reset value, held
-       data not reset, no new request after a reset until the synchronized
-       acknowledge is low.
+     - Four-phase level handshakes. A requester resets with its request
+       low, an answering side resets as if it had taken a request and lets
+       go once it sees the request low, held data is not reset, and after a
+       reset no new request starts until the synchronized acknowledge and,
+       where the answering side has one, the taken level are low.
      - ``test=seq_reset``, ``test=pclk_reset``, ``test=cfg_reset``
    * - 8
      - The sequencer loop budget of 1176 − 30 − 240 − 55 = 851 ps leaves out

@@ -394,13 +394,21 @@ training timers must not.
 Four-phase level handshakes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All handshakes use level requests and acknowledges whose reset value is the
-idle phase. A reset of one side then looks to the other side like a request
+Requests and acknowledges are levels, and a requester resets with its request
+low. A reset of the requester then looks to the answering side like a request
 that was withdrawn, and never like a new one. With a toggle request, a reset
 after an odd number of commands would flip the toggle and the slices would
-execute whatever was on the held command bus. The held command, snapshot and
-bridge data are not reset. After a reset, a side starts no new request until
-it has seen the synchronized acknowledge low.
+execute whatever was on the held command bus. An answering side resets as if
+it had taken a request: the snapshot stage's acknowledge and the taken levels
+of the ``pclk`` command stage and register side reset high, and the
+``seq_clk`` register bridge resets waiting for the request to fall. Each lets
+go once it has seen the request low, so a request still high after its own
+reset is not taken again. The held command, snapshot and bridge data are not
+reset. After a reset, the sequencer and the register port raise no new
+request until the synchronized acknowledge is low and, towards the ``pclk``
+command stage and register side, the taken level too, and the sequencer
+ignores the snapshot acknowledge while its view shows ``pclk`` in
+reset.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
